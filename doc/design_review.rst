@@ -61,8 +61,10 @@ testbench is named.
      - The spine was planned at 20 to 30 um, but about 1,700 wires reached the
        hub with the near half unmerged.
      - high
-     - Both halves are merged in the spine, so about 960 wires reach the hub
-       and the spine is 35 to 40 um.
+     - Both halves are merged in the spine, so about 960 bus wires reach the
+       hub. The first full pass then measured up to 4,200 nets across one cut
+       of the spine, the hub's and stations' own nets with the buses, and the
+       spine was set to 105.8 um from that count.
      - top placement and global route with the congestion map (runs/)
    * - R7
      - With ``NUM_CTX`` = 16 an 8-bit portal index aliases one context onto

@@ -15,16 +15,24 @@ set channel 12.0
 set tap_distance 25
 set macro_halo 1.08
 
-# The spine carries about 580 wires east and 380 west past every slice. On
-# M2, M4 and M6 (64 tracks per um together), with 40% of the tracks free for
-# the buses, 960 wires need 37.5 um.
-set spine_wires 960
+# The trial placement had up to 4,200 nets crossing one vertical cut of the
+# spine (over S1), the merged buses and the hub's and stations' own nets
+# together, against the 960 bus wires first planned. M2, M4 and M6 give 64
+# tracks per um, and 62% of them are left for wires that cross. The spine
+# comes to 105.8 um, which keeps the south leg 1.81 times the west.
+set spine_wires 4200
 set spine_tracks_per_um 64
-set spine_track_share 0.4
+set spine_track_share 0.62
 
 # ROUTING
+# Signals end on M7. The global router takes the top layer of its range as
+# blocked over a block whose obstructions reach the layer below, which left
+# M7 without capacity over the slices and sent the west leg's buses onto the
+# slices' M3 and M5. The range therefore runs to M8, and the power grid stage
+# closes M8 to signals with an obstruction over the die.
 set min_routing_layer M2
-set max_routing_layer M7
+set max_routing_layer M8
+set signal_top_layer M7
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
 set route_adjustment 0.25
@@ -35,7 +43,7 @@ set m7_pitch 10.8
 set mesh_pitch 25.0
 
 # PLACEMENT
-set place_density 0.6
+set place_density 0.45
 
 # SCAN
 # Chains 0 to 3 run on clk, each through two slices, and chain 4 on ring_clk

@@ -38,4 +38,13 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# SIGNAL LAYERS
+# Every routing layer above the signals' top layer is closed to signals.
+set tech [ord::get_db_tech]
+set die [[ord::get_db_block] getDieArea]
+set signal_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
+for {set level [expr {$signal_level + 1}]} {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+  odb::dbObstruction_create [ord::get_db_block] [$tech findRoutingLayer $level] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+
 write_db $out_dir/3_pdn.odb

@@ -51,7 +51,29 @@ set limits [read $limits_file]
 close $limits_file
 check [regexp {top_layer\s*=\s*"(M\d)"} $limits -> top_layer] "no top layer in the limits"
 check [regexp {top_supply_layer\s*=\s*"(M\d)"} $limits -> top_supply_layer] "no top supply layer in the limits"
-check {$max_routing_layer eq $top_layer} "routing ends on $max_routing_layer, the limits say $top_layer"
+# Where the routing range runs above the signals' top layer, each layer above
+# it must be closed over the whole die once the power grid is in.
+set signal_layer $max_routing_layer
+if {[info exists signal_top_layer]} {
+  set signal_layer $signal_top_layer
+}
+check {$signal_layer eq $top_layer} "signals end on $signal_layer, the limits say $top_layer"
+set tech [$block getTech]
+set die [$block getDieArea]
+for {set level [expr {[[$tech findLayer $signal_layer] getRoutingLevel] + 1}]} {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+  if {$stage eq "2_floorplan"} {
+    break
+  }
+  set closed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] == $level
+        && [$box xMin] <= [$die xMin] && [$box yMin] <= [$die yMin] && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
+      set closed 1
+    }
+  }
+  check {$closed} "[[$tech findRoutingLayer $level] getName] is in the routing range but not closed to signals"
+}
 set top_level [[[$block getTech] findLayer $top_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {

@@ -30,6 +30,7 @@ cases=(
   "slvt_share|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_slvt_share.tcl|^FAIL SLVT share [0-9.]+% of [0-9]+ cells is above 32%"
   "leg_length|mle_top|CHECK_DAMAGE=tests/cases/floorplan_leg_length.tcl|^FAIL south leg [0-9.]+ um is [0-9.]+ times the west leg 650\.00 um, not 1\.8 to 2\.2"
   "slice_outline|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_slice_outline.tcl|^FAIL slice outline is not a rectangle"
+  "signal_layer_open|mle_top|CHECK_DAMAGE=tests/cases/floorplan_signal_layer_open.tcl|^FAIL M8 is in the routing range but not closed to signals"
   "scan_port_load|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_scan_port_load.tcl|^FAIL scan source scan_in\[0\] reaches [^ ]+, which is no scan input"
 )
 
