@@ -15,6 +15,15 @@ sdc = ["constraints/mle_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mle_top_shift.sdc"]
 
+# SCAN
+# Chains are stitched by location after placement, so the synthesized netlist
+# has plain flip-flops and the RTL's scan outputs are tied.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
 [[macro]]
 name = "fakeram_256x128"
 
