@@ -91,6 +91,27 @@ sign-off run below has no layout to read.
 The picture shows the slice's global route database (placement at a density
 of 0.5, with its clock tree and repair buffers) without its metal layers.
 
+Slice final database
+--------------------
+
+The detailed route was run again from the global route's database with the
+filler fix (``make slice-route``, twelve threads, 55 minutes). It repeated the
+first run exactly, 27,389 violations after the first iteration and 7,263 after
+the second, and then placed 251,734 fillers. The final stage wrote the
+database, netlist, DEF, SDC and an extracted SPEF (431,928 RC segments), the
+GDS merge gave 176 cells, and the views were written one corner a session.
+The final stage's own timing with the extracted parasitics::
+
+    worst slack max -71.5     tns max -10184.8
+    worst slack min -16.2     design area 10353 um^2, 57% utilization
+
+The violations lie where the global route overflowed, 5,500 of the 7,263 in
+x 40 to 80 um and y 80 to 140 um beside and over ``u_ds``, on M2 (2,461), M4
+(2,319) and M3 (1,662). The scan-shift flush passes both chains on the final
+netlist (5,612 and 110 flip-flops), and its self-test fails the cut chain.
+
+.. image:: mle_slice_final.png
+
 Top
 ---
 
