@@ -161,7 +161,7 @@ $(TOP)/6_route.stamp: $(TOP)/6_1_global.stamp FORCE
 	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/6_1_global.stamp)
 
 $(TOP)/6_route.odb: $(TOP)/6_route.stamp $(TOP)/6_1_global.odb
-	$(call run,mle_top,NUM_THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
+	$(call run,mle_top,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
 
 $(TOP)/7_final.stamp: $(TOP)/6_route.stamp $(SLICE)/7_final.stamp FORCE
 	$(call stamp,$(SETUP) flow/final.tcl flow/gds.py flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/6_route.stamp $(SLICE)/7_final.stamp)

@@ -112,6 +112,28 @@ netlist (5,612 and 110 flip-flops), and its self-test fails the cut chain.
 
 .. image:: mle_slice_final.png
 
+``signoff run signoff/mle_slice.toml --record`` (four workers, 33 minutes)
+then judged every check on it. Placement, macros, grid, antennas (the kit has
+no rules), power (36.3 mW), IR drop, corners, parasitics, clocks, the
+constraint checks, gatesim and the function checks pass. Equivalence, the
+RTL comparison, structure and crossings failed first for want of entries: scan
+is inserted at layout, index bits 2:0 of each input bus are read only by the
+hub, the status field's top bit is always zero (codes 0 to 4), and the ring
+node's handshakes cross between the clocks. With those listed and their
+reasons given, the four pass (runs with ``--only``). What fails::
+
+    routing      7,263 violations (the detailed route's own count)
+    drc          610 markers in 11 rules on 42 of 210 windows
+    lvs          435 shorts, one of them VDD to VSS
+    slack        setup -71.5 ps at SS (419 endpoints), hold -16.2 ps at FF
+    electrical   scan enable slew 2.18 ns on 5,833 pins; 18 ports meet
+                 logic with no buffer
+
+The slew comes from the scan-enable tree of the placement stage, whose 20 um
+bins give up to 351 flip-flops to one BUFx4 (``scan_en_bin_24``), and which
+repair did not split. The next pass needs smaller bins or a fanout limit
+there, and input buffers on the ports.
+
 Top
 ---
 
@@ -154,6 +176,51 @@ horizontal wires have only the spine's 38.9 um, and the spine was sized for
 that, and M7 above the slices is almost unused. The next pass must size the
 spine from this map, or bring the buses across the slices on M7 with their
 horizontal runs kept short, before the top is routed again.
+
+Top, second floorplan
+---------------------
+
+The crossing count was measured on the trial placement's database: for each
+signal net with all its pins in the south leg, whether its pins lie on both
+sides of a vertical cut. Up to 4,188 nets crossed one cut (x = 350 um, over
+S1), against the 960 bus wires of the plan. Most were the hub's and the
+stations' own nets and repair buffers, not the merged buses::
+
+    cut x (um)        160    250    350    450    550    650    750    850
+    nets crossing    3377   3900   4188   3572   2706   2678   2174    999
+
+The spine was set from that count (4,200 nets on 62% of 64 tracks per um,
+108.0 um in whole rows) and the top's placement density lowered from 0.6 to
+0.45. Both floorplans were then placed without timing (same density as their
+flow) and global routed with three extra iterations, one thread each, in the
+build folder::
+
+    floorplan            H overflow (M2+M4+M6)   V overflow (M3+M5+M7)
+    spine 38.9 um              93,056                 165,664
+    spine 110.2 um              3,912                 153,559
+
+The vertical overflow was all over S6, at capacity zero. The route guides of
+the west leg's buses (``u_hub_*.west_data``, ``slice_res_data``) lay on M5
+(464) and M3 (98) over S6 and never on M7, and the router's resources showed
+M7 only where M6 was free. The global router takes the top layer of its range
+as blocked over a block whose obstructions reach the layer below. With the
+range run to M8 and M8 closed, M7's derated resources rose from 2,656,708 to
+3,820,581, the guides over S6 went to M7 (553, with 61 left on M3 and M5) and
+the total overflow after three iterations fell from 157,471 to 24,070. The
+flow now routes to M8 in the global router and closes M8 to signals with an
+obstruction over the die in the power grid stage. The floorplan check holds
+the signals' top layer (M7) to the limits and the obstruction to the die, and
+its new bad input removes the obstruction.
+
+``make`` then rebuilt the top on the routed slice's views. Placement gave
++8.6 ps of setup with ideal clocks, after 20,465 repair buffers. The taller
+spine let the cells spread, and the crossing count rose with it (5,898 at
+x = 250 um). The stock clock tree again gave 1,271 ps of insertion at the far
+registers against 756 ps at the slice pins (513 ps of setup skew). Setup
+repair stopped at -31.4 ps, and hold repair added 19,755 buffers and stopped
+at -222.0 ps, worst on ``scan_in[0]`` into the reset synchronizer and, among
+registers, on the issue queue's entries into the ``cmd_data`` output
+registers (-55 ps), both in the hub.
 
 Sign-off
 --------

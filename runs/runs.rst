@@ -182,3 +182,53 @@ route. A blank cell is a figure that the run did not reach.
      - not routed
      - 168,143 um2
      - *First full pass*
+   * - detailed route again, twelve threads, two iterations, fillers of every threshold voltage
+     - slice
+     - final database, SPEF, GDS and views
+     - -71.5
+     - -10,185
+     - -16.2
+     - 381 edges, at most 3 tracks (global route)
+     - 7,263 (router); 610 sign-off DRC markers on 42 of 210 windows
+     - 10,353 um2 of cells, 57%
+     - *First full pass*
+   * - quick placement and global route, spine 38.9 um
+     - top
+     - global route probe, three extra iterations
+     -
+     -
+     -
+     - 258,720
+     - not routed
+     - 
+     - *First full pass*
+   * - quick placement and global route, spine 110.2 um, routing range to M8 with M8 closed
+     - top
+     - global route probe, three extra iterations
+     -
+     -
+     -
+     - 24,070
+     - not routed
+     -
+     - *First full pass*
+   * - placement on the routed slice's views, spine 108.0 um, density 0.45
+     - top
+     - placement
+     - +8.6
+     - 0
+     -
+     - not routed
+     - not routed
+     - 167,837 um2, 29%
+     - *First full pass*
+   * - stock clock tree on the second floorplan
+     - top
+     - clock tree
+     - -31.4
+     - -240.8
+     - -222.0
+     - not routed
+     - not routed
+     - 170,070 um2, 19,755 hold buffers
+     - *First full pass*
