@@ -97,14 +97,17 @@ foreach wire_net [$block getNets] {
 }
 
 # UTILIZATION
-# Cells and macros over the core, as placed. The slice starts at the
-# specification's 53%, so its floorplan database is measured too, and the
-# flow's setting is held to the same figure.
+# Cells and macros over the core, as placed, fillers left out. The slice
+# starts at the specification's 53%, so its floorplan database is measured
+# too, and the flow's setting is held to the same figure.
 proc utilization {block} {
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set used 0.0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
   }
@@ -356,6 +359,32 @@ if {$design eq "mle_slice"} {
 # Each chain runs from scan_in to scan_out through flip-flops of one clock,
 # every scan flip-flop is in exactly one chain, and no chain ends on a
 # synchronizer's first stage.
+# A flip-flop's clock port, traced back through the tree. A built tree with
+# its delay buffers is far deeper than the stitching stage's trace allows.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 1024} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # The next scan input on a net, through any buffers and inverters that
 # repair has put on it. The chain's end, a port, is returned as its net.
 proc scan_next {net} {
@@ -423,7 +452,7 @@ foreach {clock chains} $scan_chains {
         incr block_count
         continue
       }
-      dict set clocks [clock_source [[$inst findITerm CLK] getNet]] 1
+      dict set clocks [clock_root [[$inst findITerm CLK] getNet]] 1
       if {[dict exists $chained $inst]} {
         lappend failures "[$inst getName] is in two chains"
         break

@@ -27,6 +27,7 @@ cases=(
   "channel|mle_top|CHECK_DAMAGE=tests/cases/floorplan_channel.tcl|^FAIL channel between S2 and S3 is 20\.00 um"
   "pin_side|mle_top|CHECK_DAMAGE=tests/cases/floorplan_pin_side.tcl|^FAIL pin hdr_valid is not on its edge of the L"
   "scan_chain|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_scan_chain.tcl|^FAIL chain 0 does not reach scan_out\[0\]"
+  "scan_clock|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_scan_clock.tcl|^FAIL chain 0 runs on clk ring_clk, not clk"
   "slvt_share|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_slvt_share.tcl|^FAIL SLVT share [0-9.]+% of [0-9]+ cells is above 32%"
   "leg_length|mle_top|CHECK_DAMAGE=tests/cases/floorplan_leg_length.tcl|^FAIL south leg [0-9.]+ um is [0-9.]+ times the west leg 650\.00 um, not 1\.8 to 2\.2"
   "slice_outline|mle_slice|CHECK_DAMAGE=tests/cases/floorplan_slice_outline.tcl|^FAIL slice outline is not a rectangle"
