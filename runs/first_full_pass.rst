@@ -222,6 +222,24 @@ at -222.0 ps, worst on ``scan_in[0]`` into the reset synchronizer and, among
 registers, on the issue queue's entries into the ``cmd_data`` output
 registers (-55 ps), both in the hub.
 
+The flow's global route (``make``, eight threads) ran five extra iterations,
+then disabled the non-default rule of a few clock nets (GRT-0273) and began
+another five, and again. After 62 minutes of global routing (pin access took
+five), with iterations of up to 13 minutes, it was stopped in its third round. A probe on the clock-tree
+database with one extra iteration shows what it was working against::
+
+    M2   62.00%   354,796      M5   14.99%    22,626
+    M3   31.31%    23,613      M6   49.86%    55,866
+    M4   56.78%   228,543      M7    3.92%        94
+    total overflow 685,538 on a demand of 8,794,977
+
+The quick placement of the same floorplan had a demand of 3,488,285. The
+difference is the 40,000 buffers of repair and hold and the hub's logic
+packed by timing-driven placement: the overflow lies at the hub end of the
+spine (x 100 to 400 um) and over S6. The top needs a clock tree with far less
+skew, so that hold repair stops adding buffers by the ten thousand, and more
+room at the hub end of the spine, before it is routed.
+
 Sign-off
 --------
 

@@ -9,19 +9,22 @@ command processor or loops a counter increment back as an event. The engine
 is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 (`mle_top`) laid out as an L around the receive packet buffer.
 
-![mle_slice after its global route](runs/mle_slice_global_route.png)
+![mle_slice, routed](runs/mle_slice_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`.
 
-The slice went through its clock tree, global route and two iterations of
-detailed route (7,263 violations left), then stopped in filler placement
-before it wrote its routed database, so it has no GDS yet. The top was placed
-and given a clock tree, but its global route overflows along the whole spine
-and its tree misses hold, so it was not routed. `signoff` ran every check on
-both levels: the function checks pass and every layout and timing check
-fails for want of a final database. What each run showed is in the run
-record *First full pass*, and every failure stands in `signoff/pending`.
+The slice is routed (two detailed-route iterations, 7,263 routing violations
+left beside the descriptor SRAM), with its final database, extracted SPEF,
+GDS and views, and `signoff` has judged every check on it: 24 checks pass, and
+routing, DRC, LVS, slack and slew fail with their figures in
+`signoff/pending`. The top was rebuilt on the routed slice's views with a
+spine sized from the measured crossing count and M7 opened over the slices to
+the global router. It is placed and has its stock clock tree, but 19,755 hold
+buffers crowd the hub end of the spine, and its global route had not cleared
+its overflow when this pass closed, so the top has no routed database, GDS or
+layout sign-off yet; its function checks pass. What each run showed is in the
+run record *First full pass*.
 
 ## Targets and measured results
 
@@ -30,7 +33,7 @@ another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice after its global route +0.2 ps setup, -12.5 ps hold; top after its clock tree -124.8 ps setup, -237.3 ps hold (wires estimated) | flow reports of the first full pass |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted: -71.5 ps setup at SS, -16.2 ps hold at FF; top after its clock tree -31.4 ps setup, -222.0 ps hold (wires estimated) | `signoff` slack on the slice; flow report of the top's clock tree |
 | ring clock | 5.0 ns, asynchronous | slice met after its clock tree (wires estimated); top not read on its own | flow reports of the first full pass |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -40,11 +43,11 @@ another run is named.
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
 | top cells | about 15,000 (limits file: 30,000) | 30,298 cells at synthesis, above the 30,000; the size check (at most 1.5 times that figure) passes | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 8.1% after its global route, top 3.2% after its clock tree | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 8.1% after its global route, top 3.4% after its clock tree | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
-| leg lengths | south about twice the west | 1,026.4 um and 499.0 um (2.06) | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run: no routed database at either level | |
-| flat timing with parasitics | both levels | not run: no routed netlist at either level | |
+| leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice within its 0.5%; top not run (not routed) | `signoff` ir on the slice |
+| flat timing with parasitics | both levels | not run: the top has no routed netlist | |
 
 The SRAM macros have a typical view only, so every timing figure that
 involves them is an estimate with a 10% derate.
@@ -82,7 +85,7 @@ The project's own checks, for what `signoff` does not judge:
 
 | script | checks |
 |---|---|
-| `scripts/check_floorplan.tcl` | routing layers, utilization, keep-outs, macro orientation, slice outline, leg lengths, channels, pin sides, SLVT share, scan chains and scan port loads, on any stage (`STAGE`) |
+| `scripts/check_floorplan.tcl` | routing layers (the signals' top layer and the closing of any layer above it), utilization, keep-outs, macro orientation, slice outline, leg lengths, channels, pin sides, SLVT share, scan chains and scan port loads, on any stage (`STAGE`) |
 | `scripts/check_selftest.sh` | that each floorplan check fails on its bad input in `tests/cases/` |
 | `scripts/scan_shift.sh` | a flush of every scan chain of both levels in Verilator; `--selftest` breaks one chain and must fail |
 | `scripts/flat_timing.sh` | flat timing of the top with every slice copy and each level's SPEF, at SS and FF |
@@ -109,25 +112,27 @@ In `runs/`, the table *Runs* and a record of each deciding run.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones, from the first full pass:
 
-- The top is not routed. Its global route overflows along the whole spine
-  (M2 106.7% used, 2,774,468 of overflow) while M7 above the slices is 0.7%
-  used, so the spine must be sized from that map or the buses carried over
-  the slices. Its stock clock tree has 1.4 ns of insertion at the far
-  registers and misses hold by 237 ps after 3,589 buffers, so it needs a
-  trunk of its own along the spine. Flat timing, the top's sign-off in both
-  modes, its hand-off views and a whole `make signoff` wait for this.
-- The top of this pass was placed on slice views written after the slice's
-  clock tree, not on the routed slice's views that `make` uses.
-- The slice's detailed route was stopped after two iterations with routing
-  violations left, most of them beside the descriptor SRAM, where horizontal
-  wires have only M6 over the macros. The stage then
-  stopped in filler placement before writing its database, since only the
-  RVT fillers were offered. It now offers every threshold voltage's filler
-  and writes the routed database before them, so the next run gives the
-  slice's GDS.
-- The floorplan check's clock trace stops after 32 cells, so on the top's
-  clock-tree database it finds no clock for the scan chains. Its slice runs
-  pass.
+- The top is not routed. On the second floorplan its global route, after one
+  extra iteration, still had 685,538 of overflow (M2 62% used), most of it at
+  the hub end of the spine, where the hub's logic sits among 20,465 repair
+  buffers and 19,755 hold buffers. The hold buffers follow from the stock
+  clock tree, which puts the far registers at 1,271 ps against 756 ps at the
+  slice pins (513 ps of skew) and leaves -222 ps of hold. The top needs its
+  own trunk along the spine and more room at the hub end before it is routed.
+  Flat timing, the top's layout and timing sign-off, its hand-off views and a
+  whole `make signoff` wait for this.
+- The slice's detailed route was stopped after two iterations with 7,263
+  routing violations, most of them beside the descriptor SRAM, where
+  horizontal wires have only M6 over the macros. They reach the GDS (610 DRC
+  markers on the 42 windows that sign-off drew) and LVS (435 shorts).
+- The slice misses setup by 71.5 ps and hold by 16.2 ps with extracted
+  parasitics, and the scan enable reaches 2.18 ns of slew, since the
+  placement stage's scan-enable bins give up to 351 flip-flops to one BUFx4.
+  Eighteen slice ports meet logic without an input buffer.
+- The global router takes the top layer of its range as blocked over a block
+  whose obstructions reach the layer below, so the top's range runs to M8 and
+  M8 is closed to signals by an obstruction over the die. The floorplan check
+  holds both.
 - Per-slice port budgets are still the starting split (705 ps outside, 471 ps
   inside the slice). *Slice port budgets* gives the method; its measured
   table waits for flat timing of the routed top.
