@@ -109,8 +109,10 @@ proc scan_follower {inst} {
   return ""
 }
 
-# The flip-flops of one clock, in a serpentine over rows of the given pitch.
+# The flip-flops of one clock, in a serpentine over rows of the given pitch
+# in microns.
 proc scan_order {block clock pitch} {
+  set row_height [expr {$pitch * [$block getDbUnitsPerMicron]}]
   set rows {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -120,7 +122,7 @@ proc scan_order {block clock pitch} {
       continue
     }
     lassign [$inst getLocation] x y
-    dict lappend rows [expr {int($y / $pitch)}] [list $x $inst]
+    dict lappend rows [expr {int($y / $row_height)}] [list $x $inst]
   }
   set order {}
   set forward 1
