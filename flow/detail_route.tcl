@@ -6,13 +6,8 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-# The slice's detailed route left 27,389 violations after its first
-# iteration and 7,263 after its second, at half an hour an iteration on
-# twelve threads. The iteration numbers count from zero, so an end of 1 runs
-# two. This pass stops the slice there and lists what is left.
-set route_iterations [dict get {mle_slice 1 mle_top 64} $design]
 set_routing_layers -clock M4-$max_routing_layer -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log -verbose 1
 
 write_db $out_dir/6_2_detail.odb
 
