@@ -64,7 +64,9 @@ testbench is named.
      - Both halves are merged in the spine, so about 960 bus wires reach the
        hub. The first full pass then measured up to 4,200 nets across one cut
        of the spine, the hub's and stations' own nets with the buses, and the
-       spine was set to 105.8 um from that count.
+       spine was set from that count (108.0 um in whole rows). Most of the
+       count came from a scan-stitching fault, since fixed, after which a
+       placement has at most 1,857 nets across a cut.
      - top placement and global route with the congestion map (runs/)
    * - R7
      - With ``NUM_CTX`` = 16 an 8-bit portal index aliases one context onto

@@ -446,10 +446,15 @@ Channels between slices are at most 12 um.
   sits beside ``desc_update`` with room left for a later change to the offset
   rule, and ``u_ct`` and ``u_tc`` face each other across the counter logic.
   Routing M1 to M6, power pins on M6.
-- Spine: about 580 bus wires east and 380 west reach the hub end, but the
-  first placement had up to 4,200 nets across one cut of the spine, the hub's
-  and stations' own nets included. On M2, M4 and M6 (64 tracks per um), with
-  62% of the tracks left for crossing nets, the spine is 105.8 um.
+- Spine: about 580 bus wires east and 380 west reach the hub end. The first
+  placement had up to 4,200 nets across one cut of the spine, and the spine
+  was set from that count: on M2, M4 and M6 (64 tracks per um), with 62% of
+  the tracks left for crossing nets, it needs 105.8 um and is 108.0 um in
+  whole rows. Most of that count came from a fault in the scan stitching,
+  which ran every chain across the level once per placement row. With the
+  fault fixed, a placement of the same floorplan has at most 1,857 nets
+  across a cut, so the spine is larger than it needs to be and is to be set
+  again from that count.
 - Top signal routing to M7; M8 and M9 carry the power mesh. The global router
   takes the top layer of its range as blocked over the slices, so its range
   runs to M8, and an obstruction over the die closes M8 to signals. Slices

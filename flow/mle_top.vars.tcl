@@ -15,11 +15,12 @@ set channel 12.0
 set tap_distance 25
 set macro_halo 1.08
 
-# The trial placement had up to 4,200 nets crossing one vertical cut of the
-# spine (over S1), the merged buses and the hub's and stations' own nets
-# together, against the 960 bus wires first planned. M2, M4 and M6 give 64
-# tracks per um, and 62% of them are left for wires that cross. The spine
-# comes to 105.8 um, which keeps the south leg 1.81 times the west.
+# The trial placement had up to 4,200 nets across one vertical cut of the
+# spine (over S1). M2, M4 and M6 give 64 tracks per um, and 62% of them are
+# left for wires that cross, which makes 105.8 um, 108.0 um in whole rows.
+# Most of that count came from scan chains that crossed the level once per
+# placement row. With that fixed, a placement has at most 1,857, so this
+# spine has room to spare.
 set spine_wires 4200
 set spine_tracks_per_um 64
 set spine_track_share 0.62
