@@ -240,6 +240,41 @@ spine (x 100 to 400 um) and over S6. The top needs a clock tree with far less
 skew, so that hold repair stops adding buffers by the ten thousand, and more
 room at the hub end of the spine, before it is routed.
 
+The same probe on the placed database, before the clock tree and its hold
+buffers, gave the same picture (826,239 of overflow on a demand of 8,675,143,
+5,185,313 um of wire against 2,089,980 um for the quick placement), so the
+hold buffers are not the cause. Sorting the nets across the cut at
+x = 250 um by kind pointed at the scan chains: 1,651 of the 5,898 were scan
+connections (1,168 of them through repair buffers), 3,381 other
+buffer-driven nets and 838 the rest. The stitching stage cut its serpentine
+into rows by dividing a flip-flop's y in database units (4,000 per um) by the
+pitch of 5.4 given in um, so every placement row of 0.27 um became a row of
+the serpentine, and each chain crossed the whole level once per row instead
+of once per 5.4 um. The pitch is now converted to database units. The fix
+changes the scan procedures, which every stage reads, so both levels are
+built again from their floorplans. The routed slice and the top's databases
+above were made before the fix (commit ``8a65d4a``).
+
+With the fix, the slice was built again from its floorplan (``make``). Its
+clock tree stage added 8,836 hold buffers (6,194 before), since neighbouring
+flip-flops of a chain now sit close together across gated branches, and
+ended at -49.1 ps of setup. Its global route had no overflow after the first
+extra iteration and 346,195 um of wire, and repair after it left -33.0 ps of
+setup and +6.7 ps of hold. The band beside the descriptor SRAM is gone.
+
+The top's placement was repeated on the same floorplan with the fix, in the
+build folder (eight threads, on the views of the routed slice from before
+the fix). Repair added 2,326 buffers where it had
+added 20,465, setup was +7.3 ps, and the same one-iteration global route
+probe gave::
+
+    placement              wire (um)    overflow   nets across x = 350 um
+    scan order at fault    5,185,313     826,239              5,188
+    scan order fixed       2,199,294      73,883              1,857
+
+The overflow left is vertical (M3 44,537, M5 20,833), where the west leg's
+buses reach S7 over S6.
+
 Sign-off
 --------
 
