@@ -261,6 +261,16 @@ flip-flops of a chain now sit close together across gated branches, and
 ended at -49.1 ps of setup. Its global route had no overflow after the first
 extra iteration and 346,195 um of wire, and repair after it left -33.0 ps of
 setup and +6.7 ps of hold. The band beside the descriptor SRAM is gone.
+The detailed route, now left to its own end, reached zero violations in six
+iterations and 45 minutes on twelve threads::
+
+    iteration         0        1      2     3    4    5
+    violations   10,109    1,184    647    42    1    0
+
+It placed 247,933 fillers and has 288,797 um of wire and 384,761 vias
+(503,784 um of wire before the fix, by sign-off's count). The final stage's
+timing with extracted parasitics is -20.6 ps of setup (TNS -42.6 ps) and
+-1.1 ps of hold, in 10,467 um2 of cells (58%).
 
 The top's placement was repeated on the same floorplan with the fix, in the
 build folder (eight threads, on the views of the routed slice from before

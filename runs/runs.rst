@@ -232,3 +232,23 @@ route. A blank cell is a figure that the run did not reach.
      - not routed
      - 170,070 um2, 19,755 hold buffers
      - *First full pass*
+   * - scan order fixed, detailed route to its own end
+     - slice
+     - final database, SPEF, GDS and views
+     - -20.6
+     - -42.6
+     - -1.1
+     - 0
+     - 0 (router, six iterations)
+     - 10,467 um2 of cells, 58%
+     - *First full pass*
+   * - scan order fixed, placement and one-iteration global route probe
+     - top
+     - global route probe
+     - +7.3
+     -
+     -
+     - 73,883
+     - not routed
+     - 162,450 um2, 28%
+     - *First full pass*
