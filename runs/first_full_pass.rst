@@ -272,6 +272,20 @@ It placed 247,933 fillers and has 288,797 um of wire and 384,761 vias
 timing with extracted parasitics is -20.6 ps of setup (TNS -42.6 ps) and
 -1.1 ps of hold, in 10,467 um2 of cells (58%).
 
+``signoff run --record`` on the rebuilt slice, for every check that reads the
+layout (the function checks had passed on the same RTL and were not run
+again), passed routing, DRC (42 of 210 windows drawn), LVS, IR drop,
+gatesim, equivalence, the RTL comparison and the rest. Two checks fail::
+
+    slack        setup -31.8 ps at SS (30 endpoints, worst from the port
+                 cmd_credit into u_ctr), hold -1.1 ps at FF (2 endpoints)
+    electrical   scan enable slew 1.87 ns on 5,402 pins; 18 ports meet
+                 logic with no buffer
+
+The scan-shift flush passes both chains of the rebuilt slice's final netlist,
+and the floorplan check passes on its final database (57.7% placed, SLVT
+share 7.5%).
+
 The top's placement was repeated on the same floorplan with the fix, in the
 build folder (eight threads, on the views of the routed slice from before
 the fix). Repair added 2,326 buffers where it had
@@ -339,7 +353,8 @@ passed, 14,189 flip-flops on each ``clk`` chain and 1,034 on the ring chain).
 Not run or not reached
 ----------------------
 
-- Detailed routing to zero violations, filler, final database, GDS and views
-  at both levels.
-- Flat timing, the shift mode's timing, IR drop, DRC and LVS at both levels.
-- The top's detailed route; its global route was only probed.
+- The top's detailed route, final database, GDS, views and layout sign-off.
+  The top is being built again with the scan fix as this record closes.
+- Flat timing, which needs the routed top.
+- The ECO stage for the slice's last timing misses.
+- The shift mode's timing at the top.

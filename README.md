@@ -14,17 +14,19 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`.
 
-The slice is routed (two detailed-route iterations, 7,263 routing violations
-left beside the descriptor SRAM), with its final database, extracted SPEF,
-GDS and views, and `signoff` has judged every check on it: 24 checks pass, and
-routing, DRC, LVS, slack and slew fail with their figures in
-`signoff/pending`. The top was rebuilt on the routed slice's views with a
-spine sized from the measured crossing count and M7 opened over the slices to
-the global router. It is placed and has its stock clock tree, but 19,755 hold
-buffers crowd the hub end of the spine, and its global route had not cleared
-its overflow when this pass closed, so the top has no routed database, GDS or
-layout sign-off yet; its function checks pass. What each run showed is in the
-run record *First full pass*.
+The slice is routed clean (zero routing violations) with its final database,
+extracted SPEF, GDS and views. Its congestion came from a fault in the scan
+stitching, which ran every chain across the level once per placement row;
+with that fixed, the slice's wire fell from 504 mm to 289 mm. `signoff` on
+the routed slice fails only on slack (-31.8 ps of setup from the port
+`cmd_credit`, -1.1 ps of hold) and on the scan enable's slew. The top was
+rebuilt on a spine sized from a crossing count that the same fault had
+inflated, and its global route was stopped with 685,538 of overflow. A
+placement with the fix needs a tenth of the repair buffers and has 73,883 of
+overflow after one iteration, and the top is being built again with it. Its
+function checks pass.
+What each run showed is in the run record *First full pass*, and every
+failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -33,7 +35,7 @@ another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted: -71.5 ps setup at SS, -16.2 ps hold at FF; top after its clock tree -31.4 ps setup, -222.0 ps hold (wires estimated) | `signoff` slack on the slice; flow report of the top's clock tree |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted: -31.8 ps setup at SS (30 endpoints), -1.1 ps hold at FF; top after its clock tree -31.4 ps setup, -222.0 ps hold (wires estimated, before the scan fix) | `signoff` slack on the slice; flow report of the top's clock tree |
 | ring clock | 5.0 ns, asynchronous | slice met after its clock tree (wires estimated); top not read on its own | flow reports of the first full pass |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -43,7 +45,7 @@ another run is named.
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
 | top cells | about 15,000 (limits file: 30,000) | 30,298 cells at synthesis, above the 30,000; the size check (at most 1.5 times that figure) passes | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 8.1% after its global route, top 3.4% after its clock tree | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 7.5% in its final database, top 3.4% after its clock tree (before the scan fix) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice within its 0.5%; top not run (not routed) | `signoff` ir on the slice |
@@ -112,23 +114,24 @@ In `runs/`, the table *Runs* and a record of each deciding run.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones, from the first full pass:
 
-- The top is not routed. On the second floorplan its global route, after one
-  extra iteration, still had 685,538 of overflow (M2 62% used), most of it at
-  the hub end of the spine, where the hub's logic sits among 20,465 repair
-  buffers and 19,755 hold buffers. The hold buffers follow from the stock
-  clock tree, which puts the far registers at 1,271 ps against 756 ps at the
-  slice pins (513 ps of skew) and leaves -222 ps of hold. The top needs its
-  own trunk along the spine and more room at the hub end before it is routed.
-  Flat timing, the top's layout and timing sign-off, its hand-off views and a
-  whole `make signoff` wait for this.
-- The slice's detailed route was stopped after two iterations with 7,263
-  routing violations, most of them beside the descriptor SRAM, where
-  horizontal wires have only M6 over the macros. They reach the GDS (610 DRC
-  markers on the 42 windows that sign-off drew) and LVS (435 shorts).
-- The slice misses setup by 71.5 ps and hold by 16.2 ps with extracted
-  parasitics, and the scan enable reaches 2.18 ns of slew, since the
-  placement stage's scan-enable bins give up to 351 flip-flops to one BUFx4.
-  Eighteen slice ports meet logic without an input buffer.
+- The top is not routed in this pass. Its spine was sized from a crossing
+  count that the scan-order fault had inflated (4,200 nets across a cut,
+  1,857 with the fix), so it is larger than it needs to be and is to be set
+  again. Its stock clock tree puts the far registers about 500 ps after the
+  slice pins, and hold repair then added 19,755 buffers, so the top needs
+  its own trunk along the spine. Flat timing, the top's layout and timing
+  sign-off, its hand-off views and a whole `make signoff` wait for the
+  routed top.
+- The slice misses setup by 31.8 ps (30 endpoints, the worst from the port
+  `cmd_credit`) and hold by 1.1 ps with extracted parasitics. The ECO stage
+  that would close the last of these on the routed database is not written.
+- The slice's scan enable reaches 1.87 ns of slew, since the placement
+  stage's scan-enable bins give up to 351 flip-flops to one BUFx4, and 18
+  slice ports meet logic without an input buffer.
+- With the chains now stitched along 5.4 um rows, neighbouring flip-flops of a
+  chain often sit on different gated branches, and the slice's clock-tree
+  stage adds 8,836 hold buffers (6,194 before the fix). An order that keeps a
+  chain within a branch would save most of them.
 - The global router takes the top layer of its range as blocked over a block
   whose obstructions reach the layer below, so the top's range runs to M8 and
   M8 is closed to signals by an obstruction over the die. The floorplan check
@@ -136,6 +139,7 @@ ones, from the first full pass:
 - Per-slice port budgets are still the starting split (705 ps outside, 471 ps
   inside the slice). *Slice port budgets* gives the method; its measured
   table waits for flat timing of the routed top.
+- Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
 - Mutation testing passes at both levels (slice 26 of 30 and 18 of 20 in
   control logic, top 27 of 30 and 17 of 20). The survivors change only
   orders that the interface note leaves free, scan-mode pins, or the
