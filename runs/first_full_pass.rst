@@ -354,7 +354,10 @@ Not run or not reached
 ----------------------
 
 - The top's detailed route, final database, GDS, views and layout sign-off.
-  The top is being built again with the scan fix as this record closes.
+  A rebuild of the top with the scan fix (``make top-final``) on the rebuilt
+  slice's views was placed (+21.8 ps of setup with ideal clocks, 28% of the
+  L, 307 buffers in the last repair) and stopped in its clock tree stage
+  when this pass closed.
 - Flat timing, which needs the routed top.
 - The ECO stage for the slice's last timing misses.
 - The shift mode's timing at the top.

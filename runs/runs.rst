@@ -252,3 +252,13 @@ route. A blank cell is a figure that the run did not reach.
      - not routed
      - 162,450 um2, 28%
      - *First full pass*
+   * - scan order fixed, placement on the rebuilt slice's views (``make``)
+     - top
+     - placement; stopped in the clock tree stage when the pass closed
+     - +21.8
+     - 0
+     -
+     - not routed
+     - not routed
+     - 162,045 um2, 28%
+     - *First full pass*

@@ -23,8 +23,10 @@ the routed slice fails only on slack (-31.8 ps of setup from the port
 rebuilt on a spine sized from a crossing count that the same fault had
 inflated, and its global route was stopped with 685,538 of overflow. A
 placement with the fix needs a tenth of the repair buffers and has 73,883 of
-overflow after one iteration, and the top is being built again with it. Its
-function checks pass.
+overflow after one iteration. A rebuild of the top with the fix on the
+routed slice's views was placed (+21.8 ps of setup) and stopped in its clock
+tree stage when this pass closed.
+Its function checks pass.
 What each run showed is in the run record *First full pass*, and every
 failure stands in `signoff/pending`.
 
