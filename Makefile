@@ -145,11 +145,17 @@ $(TOP)/4_place.stamp: $(TOP)/3_pdn.stamp FORCE
 $(TOP)/4_place.odb: $(TOP)/4_place.stamp $(TOP)/3_pdn.odb
 	$(call run,mle_top,NUM_THREADS=$(TOP_THREADS) $(OPENROAD) -exit flow/place.tcl,4_place)
 
+# The top's clock is first cut into regions, each with a driver of its own
+# (flow/mle_top_clock.tcl, into $(TOP)/clock), and the shared clock tree stage
+# then builds and repairs in that folder.
 $(TOP)/5_cts.stamp: $(TOP)/4_place.stamp FORCE
-	$(call stamp,$(SETUP) flow/cts.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/4_place.stamp)
+	$(call stamp,$(SETUP) flow/mle_top_clock.tcl flow/cts.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/4_place.stamp)
 
 $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp $(TOP)/4_place.odb
-	$(call run,mle_top,NUM_THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/cts.tcl,5_cts)
+	$(call run,mle_top,$(OPENROAD) -exit flow/mle_top_clock.tcl,5_0_clock)
+	DESIGN=mle_top OUT_DIR=$(TOP)/clock NUM_THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/cts.tcl > $(TOP)/5_cts.log 2>&1 || { tail -n 20 $(TOP)/5_cts.log; exit 1; }
+	mv $(TOP)/clock/5_cts_paths.rpt $(TOP)/clock/5_cts_hold.rpt $(TOP)/
+	mv $(TOP)/clock/5_cts.odb $@
 
 $(TOP)/6_1_global.stamp: $(TOP)/5_cts.stamp FORCE
 	$(call stamp,$(SETUP) flow/global_route.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/5_cts.stamp)

@@ -389,6 +389,18 @@ registers and each slice's clock pin, balanced against the slice's own
 insertion delay. ``ring_clk`` runs only the ring stages and the ring side of
 each ``ring_node``.
 
+The top's ``clk`` is cut into three regions along the south leg before the
+tree is built, following the data flow: the hub with S0 and the west leg,
+the near spine station with S1 and S2, and the far station with S3 to S5. A
+sink belongs to the region of the slice nearest to it along x, and each
+region's sinks hang on one driver at the median of their locations. The tree
+builder joins the three drivers under the root, builds one tree inside each
+region and balances the regions and the clock gates' branches against each
+other. A single tree over the whole L spans the bounding box of the L, half
+of which lies outside the die, and reaches many registers through chains of
+long-wire buffers (see the run record *First full pass*, section *Top clock
+tree*).
+
 A ring access crosses into ``clk`` by a four-phase request and acknowledge.
 The ring side holds the flit in a register that reset does not clear, raises
 the request, and takes the response from a core-side register that reset does
