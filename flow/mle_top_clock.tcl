@@ -109,8 +109,9 @@ foreach {clock regions} $clock_regions {
     }
     set x [median [lmap item $items {lindex $item 1}]]
     set y [median [lmap item $items {lindex $item 2}]]
+    # A net named like its driver would make the netlist illegal Verilog.
     set driver [odb::dbInst_create $block $master ${clock}_region_$region]
-    set region_net [odb::dbNet_create $block ${clock}_region_$region]
+    set region_net [odb::dbNet_create $block ${clock}_$region]
     $region_net setSigType CLOCK
     foreach item $items {
       set iterm [lindex $item 0]
