@@ -14,7 +14,7 @@ export NUM_THREADS
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-final slice-views \
+.PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco slice-final slice-views \
 	top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-views views signoff \
 	images ci-flow ci model FORCE
 
@@ -87,11 +87,19 @@ $(SLICE)/6_route.stamp: $(SLICE)/6_1_global.stamp FORCE
 $(SLICE)/6_route.odb: $(SLICE)/6_route.stamp $(SLICE)/6_1_global.odb
 	$(call run,mle_slice,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
 
-$(SLICE)/7_final.stamp: $(SLICE)/6_route.stamp FORCE
-	$(call stamp,$(SETUP) flow/final.tcl flow/gds.py flow/mle_slice.vars.tcl $(SLICE_SDC) $(SLICE)/6_route.stamp)
+# The last timing misses are closed by threshold-voltage swaps on the routed
+# database, which leave every shape as the router drew it.
+$(SLICE)/6_eco.stamp: $(SLICE)/6_route.stamp FORCE
+	$(call stamp,$(SETUP) flow/eco.tcl flow/mle_slice.vars.tcl $(SLICE_SDC) $(SLICE)/6_route.stamp)
 
-$(SLICE)/6_final.gds: $(SLICE)/7_final.stamp $(SLICE)/6_route.odb
-	$(call run,mle_slice,CORNERS="SS FF" $(OPENROAD) -exit flow/final.tcl,7_final)
+$(SLICE)/6_eco.odb: $(SLICE)/6_eco.stamp $(SLICE)/6_route.odb
+	$(call run,mle_slice,CORNERS="SS FF" $(OPENROAD) -exit flow/eco.tcl,6_eco)
+
+$(SLICE)/7_final.stamp: $(SLICE)/6_eco.stamp FORCE
+	$(call stamp,$(SETUP) flow/final.tcl flow/gds.py flow/mle_slice.vars.tcl $(SLICE_SDC) $(SLICE)/6_eco.stamp)
+
+$(SLICE)/6_final.gds: $(SLICE)/7_final.stamp $(SLICE)/6_eco.odb
+	$(call run,mle_slice,ROUTED_DB=6_eco.odb CORNERS="SS FF" $(OPENROAD) -exit flow/final.tcl,7_final)
 	$(call run,mle_slice,$(KLAYOUT) -zz -rd design=mle_slice -rd out_dir=$(SLICE) -rd blocks="" -r flow/gds.py,7_gds)
 
 # The slice's abstract and its timing view at each corner, one session a
@@ -117,6 +125,7 @@ slice-pdn: $(SLICE)/3_pdn.odb
 slice-place: $(SLICE)/4_place.odb
 slice-cts: $(SLICE)/5_cts.odb
 slice-route: $(SLICE)/6_route.odb
+slice-eco: $(SLICE)/6_eco.odb
 slice-final: $(SLICE)/6_final.gds
 slice-views: $(SLICE)/views/mle_slice.lef
 
@@ -173,7 +182,7 @@ $(TOP)/7_final.stamp: $(TOP)/6_route.stamp $(SLICE)/7_final.stamp FORCE
 	$(call stamp,$(SETUP) flow/final.tcl flow/gds.py flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/6_route.stamp $(SLICE)/7_final.stamp)
 
 $(TOP)/6_final.gds: $(TOP)/7_final.stamp $(TOP)/6_route.odb $(SLICE)/6_final.gds
-	$(call run,mle_top,CORNERS="SS FF" $(OPENROAD) -exit flow/final.tcl,7_final)
+	$(call run,mle_top,ROUTED_DB=6_route.odb CORNERS="SS FF" $(OPENROAD) -exit flow/final.tcl,7_final)
 	$(call run,mle_top,$(KLAYOUT) -zz -rd design=mle_top -rd out_dir=$(TOP) -rd blocks=mle_slice -r flow/gds.py,7_gds)
 
 top-synth: $(TOP)/1_synth.v

@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_db $out_dir/6_route.odb
+# The slice's final stage reads its timing ECO (6_eco.odb), the top's its
+# detailed route.
+read_db $out_dir/$::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl

@@ -22,15 +22,18 @@ report_worst_slack -min -digits 1
 
 # REPAIR AFTER GLOBAL ROUTE
 # Same order as after the tree: design rules, setup in functional operation,
-# then hold with the scan enable free.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_congestion_repair.rpt
+# then hold with the scan enable free. A level can leave this repair out with
+# repair_after_global_route 0 in its settings.
+if {![info exists repair_after_global_route] || $repair_after_global_route} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_congestion_repair.rpt
+}
 check_placement -verbose
 write_db $out_dir/6_1_global.odb
 estimate_parasitics -global_routing

@@ -38,6 +38,12 @@ set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
 set route_adjustment 0.25
 
+# The repair after global route times each move on an incremental global
+# route, and on the top the first setup pass over 480 endpoints ran 45
+# minutes without finishing. The top is repaired after its clock tree only,
+# so the delay that the route adds stays in its final timing.
+set repair_after_global_route 0
+
 # POWER GRID
 set strap_pitch 5.4
 set m7_pitch 10.8

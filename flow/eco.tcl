@@ -1,0 +1,329 @@
+source flow/setup.tcl
+read_db $out_dir/6_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $dont_use_cells]
+set block [ord::get_db_block]
+
+# EXTRACTION
+# The platform's rules have one process corner, so the same parasitics serve
+# the slow and the fast corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_eco.spef
+foreach corner_name [string tolower $corners] {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner_name $out_dir/6_eco.spef
+  } else {
+    read_spef $out_dir/6_eco.spef
+  }
+}
+
+# SLACK REPORTS
+proc failing_endpoints {min_max corner target} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay $min_max -scenes $corner -slack_max $target \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    lappend names [list [get_full_name $pin] [$pin is_top_level_port]]
+  }
+  return [lsort -unique $names]
+}
+
+proc report_slack {label} {
+  upvar #0 corners corners
+  foreach corner [string tolower $corners] {
+    foreach {check min_max} {setup max hold min} {
+      puts [format "%-6s %s %-5s WNS %7.1f ps  TNS %8.1f ps  %d violating endpoints" $label $corner $check \
+              [sta::worst_slack -scene $corner -$min_max] [sta::total_negative_slack -scene $corner -$min_max] \
+              [llength [failing_endpoints $min_max $corner 0]]]
+    }
+  }
+}
+
+proc slvt_share {block} {
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_FEEDTHRU}} {
+      continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+  return [format "%.2f%% (%d of %d cells)" [expr {100.0 * $slvt_cells / $logic_cells}] $slvt_cells $logic_cells]
+}
+
+report_slack before
+puts "SLVT share before: [slvt_share $block]"
+
+# VT SWAP HELPERS
+# A kit cell is named BASE_ASAP7_75t_VT, and its R, L and SL versions share
+# one layout apart from the implant layers. Step 1 is one VT faster, -1 slower.
+proc vt_variant {inst_name step} {
+  set master [get_property [get_cells $inst_name] ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+    return ""
+  }
+  set index [expr {[lsearch {R L SL} $vt] + $step}]
+  if {$index < 0 || $index > 2} {
+    return ""
+  }
+  set name $base[lindex {R L SL} $index]
+  set cell [lindex [get_lib_cells -quiet */$name] 0]
+  if {$cell eq "" || [get_property $cell dont_use]} {
+    return ""
+  }
+  return $name
+}
+
+proc endpoint_object {endpoint} {
+  lassign $endpoint name is_port
+  if {$is_port} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
+proc endpoint_slack {endpoint min_max corner} {
+  set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $min_max -scenes $corner] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+proc instance_slack {inst_name min_max} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Each cell of the worst path to the endpoint, with its delay, less the
+# startpoint's own cell.
+proc path_stages {endpoint min_max corner} {
+  set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $min_max -scenes $corner] 0]
+  set pins [lreverse [[$path_end path] pins]]
+  set start_inst ""
+  if {![[lindex $pins 0] is_top_level_port]} {
+    set start_inst [get_full_name [[lindex $pins 0] instance]]
+  }
+  set stages {}
+  set previous ""
+  foreach pin $pins {
+    set arrival [expr {max([get_property $pin arrival_${min_max}_rise], [get_property $pin arrival_${min_max}_fall])}]
+    if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
+      set inst [get_full_name [$pin instance]]
+      if {$inst ne $start_inst} {
+        lappend stages [list [expr {$arrival - $previous}] $inst]
+      }
+    }
+    set previous $arrival
+  }
+  return $stages
+}
+
+proc swap_cell {inst_name master} {
+  upvar #0 vt_swaps vt_swaps
+  set from [get_property [get_cells $inst_name] ref_name]
+  if {![dict exists $vt_swaps $inst_name]} {
+    dict set vt_swaps $inst_name $from
+  }
+  replace_cell $inst_name $master
+}
+
+set vt_swaps {}
+set setup_margin 15.0
+set hold_margin 2.0
+
+# SETUP
+# repair_timing -sequence vt_swap -match_cell_footprint crashes in the global
+# router's incremental update at its first swap on a routed database read
+# without a global route, so the swaps are made here, cell by cell along each
+# failing path, slowest stage first. A swap stays only if the endpoint gains
+# and no hold slack through the cell falls below the hold margin.
+# Ports are timed against the register that the SDC picks for both corners
+# at once. A session of one corner that reads the SDC after the SPEF picks
+# one that costs the cmd_credit path 11 ps, so setup is repaired to 15 ps.
+set blocked {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set endpoints [failing_endpoints max ss $setup_margin]
+  if {![llength $endpoints]} {
+    break
+  }
+  set moves 0
+  foreach endpoint $endpoints {
+    foreach stage [lsort -real -decreasing -index 0 [path_stages $endpoint max ss]] {
+      set slack [endpoint_slack $endpoint max ss]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      set inst [lindex $stage 1]
+      set faster [vt_variant $inst 1]
+      if {$faster eq "" || [dict exists $blocked $inst]} {
+        continue
+      }
+      set original [get_property [get_cells $inst] ref_name]
+      set hold_slack [instance_slack $inst min]
+      swap_cell $inst $faster
+      set new_hold [instance_slack $inst min]
+      if {[endpoint_slack $endpoint max ss] < $slack + 0.1 || ($new_hold < $hold_margin && $new_hold < $hold_slack)} {
+        replace_cell $inst $original
+        dict set blocked $inst 1
+      } else {
+        incr moves
+      }
+    }
+  }
+  puts "setup pass $pass: [llength $endpoints] endpoints under $setup_margin ps, $moves swaps"
+  if {!$moves} {
+    break
+  }
+}
+
+# HOLD
+# A cell on a failing hold path is taken one VT slower where its setup slack
+# stays above the setup margin, cells with the most setup slack first.
+foreach endpoint [failing_endpoints min ff $hold_margin] {
+  set candidates {}
+  foreach stage [path_stages $endpoint min ff] {
+    set inst [lindex $stage 1]
+    lappend candidates [list [instance_slack $inst max] $inst]
+  }
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set slack [endpoint_slack $endpoint min ff]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    lassign $candidate setup_slack inst
+    while {[set slower [vt_variant $inst -1]] ne ""} {
+      set original [get_property [get_cells $inst] ref_name]
+      swap_cell $inst $slower
+      set new_setup [instance_slack $inst max]
+      if {[endpoint_slack $endpoint min ff] < $slack + 0.1 || ($new_setup < $setup_margin && $new_setup < $setup_slack)} {
+        replace_cell $inst $original
+        break
+      }
+      set slack [endpoint_slack $endpoint min ff]
+      if {$slack >= $hold_margin} {
+        break
+      }
+    }
+  }
+  puts [format "hold at %s: %.1f ps after VT swaps" [lindex $endpoint 0] [endpoint_slack $endpoint min ff]]
+}
+
+# SWAPS
+set kinds {}
+dict for {inst from} $vt_swaps {
+  set to [get_property [get_cells $inst] ref_name]
+  if {$to eq $from} {
+    dict unset vt_swaps $inst
+    continue
+  }
+  regexp {_(R|L|SL)$} $from -> from_vt
+  regexp {_(R|L|SL)$} $to -> to_vt
+  dict incr kinds "$from_vt to $to_vt"
+  puts "swap $inst $from -> $to"
+}
+puts "cells swapped by VT: [dict size $vt_swaps] ([join [lmap {kind count} $kinds {string cat "$count $kind"}] {, }])"
+puts "SLVT share after: [slvt_share $block]"
+
+# TIMING AFTER THE SWAPS
+# The SPEF is read again, so that no net keeps a parasitic that the swaps
+# might have touched. Swaps keep every pin, so the extraction still holds.
+foreach corner_name [string tolower $corners] {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner_name $out_dir/6_eco.spef
+  } else {
+    read_spef $out_dir/6_eco.spef
+  }
+}
+report_slack after
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/6_eco_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/6_eco_hold.rpt
+
+# GEOMETRY COMPARISON
+proc wire_code {net} {
+  set code {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+      lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lappend code [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  return $code
+}
+
+# Instances that moved, changed master or are missing, and nets whose wires
+# differ, of one block against another.
+proc compare_blocks {block other} {
+  set moved 0
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [$other findInst [$inst getName]]
+    if {$twin eq "NULL" || [$inst getLocation] ne [$twin getLocation] || [$inst getOrient] ne [$twin getOrient]
+        || [$inst getPlacementStatus] ne [$twin getPlacementStatus]} {
+      incr moved
+    } elseif {[[$inst getMaster] getName] ne [[$twin getMaster] getName]} {
+      incr swapped
+    }
+  }
+  set rewired 0
+  foreach net [$block getNets] {
+    set twin [$other findNet [$net getName]]
+    if {$twin eq "NULL" || [wire_code $net] ne [wire_code $twin]} {
+      incr rewired
+    }
+  }
+  return [list [llength [$block getInsts]] [llength [$other getInsts]] $moved $swapped $rewired]
+}
+
+# OUTPUT DATABASE
+# Extraction rewrites the wires of every routed net in this session's block,
+# and the rewrite is not sure to keep their shapes, so the swaps are made on a
+# fresh copy of the routed database, and that copy is written.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out_dir/6_route.odb
+set routed_block [[$routed getChip] getBlock]
+lassign [compare_blocks $block $routed_block] count routed_count moved swapped rewired
+puts "this session against the routed database: $moved instances moved, $swapped swapped, $rewired nets rewired by extraction"
+if {$moved || $swapped != [dict size $vt_swaps]} {
+  error "the session's netlist differs from the routed one by more than the VT swaps"
+}
+dict for {inst from} $vt_swaps {
+  set master [[[$block findInst $inst] getMaster] getName]
+  [$routed_block findInst $inst] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $out_dir/6_eco.odb
+odb::dbDatabase_destroy $routed
+
+# GEOMETRY CHECK
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $out_dir/6_route.odb
+set eco [odb::dbDatabase_create]
+odb::read_db $eco $out_dir/6_eco.odb
+lassign [compare_blocks [[$eco getChip] getBlock] [[$routed getChip] getBlock]] count routed_count moved swapped rewired
+puts "6_eco.odb against 6_route.odb: $count and $routed_count instances, $moved moved, $swapped swapped, $rewired nets with other wires"
+if {$count != $routed_count || $moved || $rewired || $swapped != [dict size $vt_swaps]} {
+  error "6_eco.odb differs from 6_route.odb by more than the VT swaps"
+}
+odb::dbDatabase_destroy $eco
+odb::dbDatabase_destroy $routed
+
+# This block's placement was compared equal to the written one above.
+check_placement -verbose
+puts "check_placement: no violations"
