@@ -299,6 +299,121 @@ probe gave::
 The overflow left is vertical (M3 44,537, M5 20,833), where the west leg's
 buses reach S7 over S6.
 
+Top clock tree
+--------------
+
+The top was rebuilt on the rebuilt slice's views with ``make top-final``
+(placement +21.8 ps of setup with ideal clocks). Its stock clock tree stage
+(flow ``3557efa``) gave setup -23.2 ps after repair, but hold repair stopped
+at -432.9 ps after 4,040 buffers (RSZ-0064), with the TNS at -132.9 ns. A
+probe of the tree alone on the same placement (no repair, wires estimated
+from placement, latency of each clock pin at SS) showed why::
+
+    sinks of clk        count     min     p10  median     p90     max (ps)
+    registers          11,860   1,333   1,378   1,422   1,455   1,873
+    clock gates            79   1,200   1,230   1,279   1,330   1,405
+    slice clock pins        8   1,108   1,108   1,155   1,257   1,257
+
+The builder spans one H-tree over the bounding box of the L (983 by 415 um
+for the registers), whose northeast half lies outside the die, and the
+leaves it meets there reach their registers through chains of long-wire
+buffers (four buffers and 380 ps before one leaf of the hub's result
+registers). The worst hold endpoints were those registers, 400 ps later than
+their neighbours.
+
+``flow/mle_top_clock.tcl`` now cuts ``clk`` into three regions before the
+tree: the hub with S0 and the west leg, the near station with S1 and S2, and
+the far station with S3 to S5, each hung on a driver at the median of its
+sinks. The builder joins the drivers under the root, builds a tree inside
+each region and balances them. On the same placement, after the stage's
+repair (``make``, commit ``b83eef2``)::
+
+    sinks of clk        count     min     p10  median     p90     max (ps)
+    registers          11,860   1,168   1,193   1,237   1,277   1,339
+    clock gates            79     834     947   1,044   1,113   1,162
+    slice clock pins        8     913     913     971   1,037   1,037
+
+With the slice's 268 ps inside, its registers sit at 1,181 to 1,305 ps,
+beside the top's. Setup after repair is -8.5 ps (TNS -0.13 ns). Hold
+repair reached its limit of 30% more cells with 13,724 buffers and left
+-160.1 ps (TNS -81.7 ns): 2,510 data endpoints, most of them the hubs'
+skid registers behind their clock gates, 143 to 186 ps later than the mean
+arrival that the port budgets count from, 2,967 scan connections between
+neighbours on different gated branches, and 54 ports. The same probe with
+every clock gate sized up from ICGx1 to ICGx3 changed none of this (53 setup
+and 8,644 hold endpoints against 45 and 9,208 before repair) and was not
+taken. The ``ring_clk`` tree is the builder's own (registers at 739 to 780
+ps, slice ring pins 812 to 1,032 ps).
+
+The region nets first took their drivers' names (``clk_region_hub``), which
+``write_verilog`` writes as a wire and an instance of one name. Verilator
+rejected the top's clock-tree netlist in the scan-shift flush for it. The
+stage now names the nets ``clk_hub``, ``clk_near`` and ``clk_far``. The
+clock-tree database of this pass was built before the fix, and its three
+nets were renamed in place by a one-off script before the global route, so
+its other clock nets keep names derived from the old ones (``make`` builds
+the top again from its floorplan in any case, since the slice's views have
+changed with its ECO). With the rename, every chain of the top flushes on
+the clock-tree netlist::
+
+    mle_top   chain 0-3  clock clk       flops  14189  inversions  14189  PASS
+    mle_top   chain 4    clock ring_clk  flops   1034  inversions   1034  PASS
+    scan_shift: 6 passed, 0 failed
+
+Top global route
+----------------
+
+The top's global route (eight threads) ran its five extra iterations in
+under six minutes and left 21,117 of overflow on 2,265,449 um of wire::
+
+    M2    24.25%   1,332      M5     7.32%   3,722
+    M3    16.53%  10,743      M6    14.72%   4,802
+    M4    22.32%      22      M7     4.31%     496
+
+Of the 11,358 congestion entries, 8,027 are vertical edges over the west
+leg, one track over their capacity, where the buses of S7 cross S6; 1,442
+lie outside the die, in the notch of the L, and 1,889 horizontal ones over
+the south leg's slices. The last come from a few long nets: two tie nets
+(one TIEHI and one TIELO cell each serve a dozen slice pins along the whole L)
+and chains of long-wire buffers that placement put in the channels between
+slices, joined by wires across the slices where no horizontal layer is
+free. The next floorplan should give each tie load its own tie cell and
+keep buffers out of the channels.
+
+The repair after the global route (the flow's repair of design rules,
+setup and hold) spent 33 minutes on design rules and then 45 minutes in the
+first pass of setup repair over 480 endpoints (-242.0 ps, worst into
+``u_slice5/app_data[175]``) without finishing; a stack trace showed it in
+the incremental global route that times each move. It was stopped, and the
+top now leaves this repair out (``repair_after_global_route 0``). The
+detailed route started from the global route with -272.0 ps of setup and
+-195.3 ps of hold, wires estimated from the global route.
+
+Slice timing ECO
+----------------
+
+``flow/eco.tcl`` is the slice's stage between the detailed route and the
+final stage. It extracts the routed database as the final stage does and
+swaps threshold voltages, cell by cell along each failing path, keeping a
+swap only where the endpoint gains and no slack through the cell falls
+below 2 ps of hold or 15 ps of setup. The 15 ps covers the 11 ps by which a
+session of one corner (sign-off's) times the ``cmd_credit`` port worse.
+``repair_timing -sequence vt_swap`` crashed in the incremental global route
+at its first swap on a routed database read from disk, so the swaps are a
+loop of ``replace_cell``. The swaps are then applied to a fresh copy of the
+routed database, which is compared with it shape by shape::
+
+                      before          after
+    setup at SS       -20.6 ps (14)   +14.3 ps
+    hold at FF         -1.1 ps (2)     +0.6 ps
+    SLVT share         7.52%           7.54%
+    swaps: 6 L to SL, 5 R to L, 1 R to SL (setup), 4 L to R (hold)
+    6_eco.odb against 6_route.odb: 289,312 instances, 0 moved,
+    16 swapped, 0 nets with other wires
+
+The slice's final stage, GDS and views were written again from it
+(``make slice-views``).
+
 Sign-off
 --------
 

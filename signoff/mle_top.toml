@@ -15,6 +15,36 @@ sdc = ["constraints/mle_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mle_top_shift.sdc"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_hub.acknowledge_reg", "u_ring_hub.core_echo_reg", "u_ring_hub.core_flag_reg", "u_ring_hub.request_reg", "u_ring_hub.ring_echo_reg", "u_ring_hub.ring_flag_reg"]
+reason = "four-phase handshake and reset indications of the ring hub between the ring clock and the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.u_core_sync.meta_reg"]
+reason = "asynchronous core reset, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_sync.u_ring_sync.meta_reg"]
+reason = "asynchronous ring reset, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_hub.request_address[*]_reg", "u_ring_hub.request_data[*]_reg", "u_ring_hub.request_write_reg"]
+to = ["u_ring_hub.loopback_count[*]_reg", "u_ring_hub.response_payload[*]_reg"]
+reason = "held while the request is open, taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_hub.response_payload[*]_reg"]
+to = ["ring_data[*]_reg"]
+reason = "held while the acknowledge is high, taken under the synchronized acknowledge"
+
 # SCAN
 # Chains are stitched by location after placement, so the synthesized netlist
 # has plain flip-flops and the RTL's scan outputs are tied.
