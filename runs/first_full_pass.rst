@@ -414,6 +414,40 @@ routed database, which is compared with it shape by shape::
 The slice's final stage, GDS and views were written again from it
 (``make slice-views``).
 
+Top detailed route
+------------------
+
+The detailed route (twelve threads) started from that global route. Its
+first iteration took 78 minutes (13 hours of CPU, 24 GB at its peak) and
+left 53,100 violations on 2,139,840 um of wire::
+
+    short            M2 2,592   M3 2,476   M4 3,967   M5 2,902   M6 4,525   M7 902
+    eolKeepOut       M2 4,780   M3 1,185   M4 1,508   M5 1,547   M6 899     M7 3,930
+    metal spacing    M2 470     M3 1,124   M4 916     M5 518     M6 301     M7 1,388
+    cut spacing      V3 2,027   V4 2,116   V5 1,696   V6 1,488
+
+The slice's route had 10,109 after its first iteration and converged in
+six. DR_ITER_ONE
+
+Sign-off after the ECO
+----------------------
+
+``signoff run --record`` on the slice after its ECO (every check, three
+cores, 41 minutes) passed 25 checks. Slack failed only because its pending
+row had nothing left to cover, and the row was removed; ``--only slack``
+then passed (setup +3.1 ps, hold +2.9 ps, the figures that the whole run
+recorded in ``runs/signoff.csv``). Electrical stays open (scan-enable slew
+and port buffers). DRC again drew 42 of 210 windows (12,496 markers in 14
+rules that stock blocks break too, not judged).
+
+On the top, ``--only structure,crossings`` ran on the clock-tree netlist
+through a configuration in the build folder that names that database. The
+top's ring hub crosses between ``ring_clk`` and ``clk`` by the same
+handshake as the slice's ring node, and with its five ``[[crossing]]``
+entries both checks pass (structure 6 of 6, crossings 7 of 7). The top's
+other checks were not run in this pass after its function checks, since it
+has no final database.
+
 Sign-off
 --------
 
@@ -468,11 +502,15 @@ passed, 14,189 flip-flops on each ``clk`` chain and 1,034 on the ring chain).
 Not run or not reached
 ----------------------
 
-- The top's detailed route, final database, GDS, views and layout sign-off.
-  A rebuild of the top with the scan fix (``make top-final``) on the rebuilt
-  slice's views was placed (+21.8 ps of setup with ideal clocks, 28% of the
-  L, 307 buffers in the last repair) and stopped in its clock tree stage
-  when this pass closed.
-- Flat timing, which needs the routed top.
-- The ECO stage for the slice's last timing misses.
+- The top's detailed route did not finish, so the top has no final
+  database, GDS, views or layout and timing sign-off. Its databases of this
+  pass were built by hand from the clock-tree stage on (the rename of the
+  region nets, then the global route and the detailed route with the
+  Makefile's commands), and ``make`` builds the top again from its
+  floorplan, since the slice's views changed with its ECO.
+- Flat timing and the measured port budgets, which need the routed top.
 - The shift mode's timing at the top.
+- The scan-enable and port-buffer fixes of the slice, and the tie cells and
+  channel keep-outs of the top, all placement-stage changes. A probe of the
+  first two on the slice's placement was started in a worktree and is not
+  part of this record.

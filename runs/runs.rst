@@ -262,3 +262,43 @@ route. A blank cell is a figure that the run did not reach.
      - not routed
      - 162,045 um2, 28%
      - *First full pass*
+   * - stock clock tree on the rebuilt slice's views (``make``, ``3557efa``)
+     - top
+     - clock tree
+     - -23.2
+     - -201.2
+     - -438.6
+     -
+     -
+     - 4,040 hold buffers, hold repair stopped (RSZ-0064)
+     - *First full pass*
+   * - clock cut into three regions before the tree (``make``, ``b83eef2``)
+     - top
+     - clock tree
+     - -8.5
+     - -133.7
+     - -157.8
+     -
+     -
+     - 163,806 um2, 13,724 hold buffers (limit reached)
+     - *First full pass*
+   * - global route without the repair after it (``0848acb``)
+     - top
+     - global route
+     - -272.0
+     -
+     - -195.3
+     - 21,117
+     -
+     - 2,265,449 um of wire
+     - *First full pass*
+   * - timing ECO by threshold-voltage swaps (``make slice-views``)
+     - slice
+     - final database, SPEF, GDS and views
+     - +14.3
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 16 swaps, SLVT 7.54%
+     - *First full pass*

@@ -14,21 +14,21 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`.
 
-The slice is routed clean (zero routing violations) with its final database,
-extracted SPEF, GDS and views. Its congestion came from a fault in the scan
-stitching, which ran every chain across the level once per placement row;
-with that fixed, the slice's wire fell from 504 mm to 289 mm. `signoff` on
-the routed slice fails only on slack (-31.8 ps of setup from the port
-`cmd_credit`, -1.1 ps of hold) and on the scan enable's slew. The top was
-rebuilt on a spine sized from a crossing count that the same fault had
-inflated, and its global route was stopped with 685,538 of overflow. A
-placement with the fix needs a tenth of the repair buffers and has 73,883 of
-overflow after one iteration. A rebuild of the top with the fix on the
-routed slice's views was placed (+21.8 ps of setup) and stopped in its clock
-tree stage when this pass closed.
-Its function checks pass.
-What each run showed is in the run record *First full pass*, and every
-failure stands in `signoff/pending`.
+The slice is routed clean, and a timing ECO by threshold-voltage swaps on
+its routed database closes its last setup and hold misses (+3.1 ps of setup
+and +2.9 ps of hold in `signoff`). It fails sign-off only on electrical
+rules: the scan enable reaches 1.87 ns of slew, since one buffer drives up
+to 351 flip-flops, and 18 ports meet logic without an input buffer. Both
+need the placement stage, and so a rebuild of both levels.
+
+The top's clock is now cut into three regions along the L before the tree
+is built, which brought its registers from 1,333 to 1,873 ps of insertion
+down to 1,168 to 1,339 ps. Its global route leaves 21,117 of overflow,
+mostly one track over capacity where S7's buses cross S6, and its detailed
+route did not finish in this pass, so the top has no final database and no
+layout or timing sign-off. Its function checks pass, and so do structure
+and crossings on its clock-tree netlist. What each run showed is in the run record *First full pass*, and
+every failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -37,8 +37,8 @@ another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted: -31.8 ps setup at SS (30 endpoints), -1.1 ps hold at FF; top after its clock tree -31.4 ps setup, -222.0 ps hold (wires estimated, before the scan fix) | `signoff` slack on the slice; flow report of the top's clock tree |
-| ring clock | 5.0 ns, asynchronous | slice met after its clock tree (wires estimated); top not read on its own | flow reports of the first full pass |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +3.1 ps setup at SS, +2.9 ps hold at FF; top after its clock tree -8.5 ps setup, -157.8 ps hold (wires estimated from placement), after global route -272.0 ps and -195.3 ps (wires estimated from the route, no repair) | `signoff` slack on the slice; flow reports of the top |
+| ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
 | head-of-list put latency | at most 14 cycles | 12 | bench `test=latency` |
@@ -47,7 +47,7 @@ another run is named.
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
 | top cells | about 15,000 (limits file: 30,000) | 30,298 cells at synthesis, above the 30,000; the size check (at most 1.5 times that figure) passes | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.5% in its final database, top 3.4% after its clock tree (before the scan fix) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 7.54% after its ECO, top 3.8% after its clock tree | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice within its 0.5%; top not run (not routed) | `signoff` ir on the slice |
@@ -79,6 +79,7 @@ Other targets:
 |---|---|
 | `make slice`, `make top` | each level from synthesis to its GDS, one database per stage under `build/` |
 | `make slice-place`, `make slice-cts`, `make slice-route`, `make slice-final` (and `top-...`) | one level up to that stage |
+| `make slice-eco` | the slice's timing ECO on its routed database (threshold-voltage swaps, no shape changed) |
 | `make slice-views`, `make top-views` | a level's abstract and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make views` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (`scripts/signoff.sh`) |
@@ -116,24 +117,32 @@ In `runs/`, the table *Runs* and a record of each deciding run.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones, from the first full pass:
 
-- The top is not routed in this pass. Its spine was sized from a crossing
-  count that the scan-order fault had inflated (4,200 nets across a cut,
-  1,857 with the fix), so it is larger than it needs to be and is to be set
-  again. Its stock clock tree puts the far registers about 500 ps after the
-  slice pins, and hold repair then added 19,755 buffers, so the top needs
-  its own trunk along the spine. Flat timing, the top's layout and timing
-  sign-off, its hand-off views and a whole `make signoff` wait for the
-  routed top.
-- The slice misses setup by 31.8 ps (30 endpoints, the worst from the port
-  `cmd_credit`) and hold by 1.1 ps with extracted parasitics. The ECO stage
-  that would close the last of these on the routed database is not written.
+- The top is not routed. Its detailed route started from a global route
+  with 21,117 of overflow and had 46,382 violations after its first
+  iteration (80 minutes on twelve threads). The overflow is one track over
+  capacity where S7's buses cross S6 on M7, routes through the notch outside
+  the die, and a few long nets across the south leg's slices: the two tie
+  nets (one TIEHI and one TIELO cell for all the slices' constant pins) and
+  long-wire buffers that placement put in the channels between slices.
+  Flat timing, the top's layout and timing sign-off, its hand-off views and
+  a whole `make signoff` wait for the routed top.
+- The top's repair after global route is left out, since each move was
+  timed on an incremental global route and its first setup pass ran 45
+  minutes without finishing. The top has no ECO stage yet.
+- The top's hold repair after the clock tree reached its limit (13,724
+  buffers) with -160 ps left, on the hubs' skid registers behind their clock
+  gates (143 to 186 ps later than the mean arrival that the port budgets
+  count from) and on scan connections across gated branches.
 - The slice's scan enable reaches 1.87 ns of slew, since the placement
   stage's scan-enable bins give up to 351 flip-flops to one BUFx4, and 18
-  slice ports meet logic without an input buffer.
-- With the chains now stitched along 5.4 um rows, neighbouring flip-flops of a
-  chain often sit on different gated branches, and the slice's clock-tree
-  stage adds 8,836 hold buffers (6,194 before the fix). An order that keeps a
-  chain within a branch would save most of them.
+  slice ports meet logic without an input buffer. Both are placement-stage
+  fixes and rebuild both levels.
+- Neighbouring flip-flops of a chain often sit on different gated branches,
+  and the slice's clock-tree stage adds 8,836 hold buffers. An order that
+  keeps a chain within a branch would save most of them.
+- The spine (108 um) was sized from a crossing count that a scan-order fault
+  had inflated (4,200 nets across a cut, 1,857 with the fix) and is to be
+  set again.
 - The global router takes the top layer of its range as blocked over a block
   whose obstructions reach the layer below, so the top's range runs to M8 and
   M8 is closed to signals by an obstruction over the die. The floorplan check
