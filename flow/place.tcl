@@ -30,13 +30,22 @@ foreach {clock chains} $scan_chains {
 }
 
 # SCAN ENABLE
-puts "scan enable: [scan_enable_tree $block 20.0] local nets"
+puts "scan enable: [scan_enable_tree $block 48] buffers"
 write_db $out_dir/4_1_global.odb
+
+# PORT BUFFERS AND TIES
+# Every signal port gets a buffer of its own, and every constant pin a tie
+# cell beside it. The clock ports are passed over, and so is scan_en, which
+# is constant here and already meets only the tree's buffers.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set tie_vt [lindex $synth_vt 0]
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_$tie_vt/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_$tie_vt/L
 
 # ELECTRICAL REPAIR
 # The scan enable is freed for the repair, which leaves a net under case
-# analysis alone, so that its thousands of loads get a buffer tree. Timing
-# repair then sees functional operation again.
+# analysis alone, so that the port's net above the tree is repaired too.
+# Timing repair then sees functional operation again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10

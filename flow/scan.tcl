@@ -257,42 +257,63 @@ proc scan_stitch {block index cells {block_chains {}}} {
   return [llength $cells]
 }
 
-# Split the scan enable into one net per square bin of the given size, each
-# behind a buffer at its loads' centre. Repair then buffers a few hundred
-# nets of local loads instead of one net that spans the block.
-proc scan_enable_tree {block bin_size} {
+# Halve a list of pins across the longer side of their bounding box until
+# no group holds more than the limit.
+proc scan_enable_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list {*}[[$iterm getInst] getLocation] $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_groups [lrange $sorted 0 $half-1] $limit] [scan_enable_groups [lrange $sorted $half end] $limit]]
+}
+
+# Build the scan enable as a tree of BUFx8, each driving at most the given
+# number of nearby pins, level by level until the port's own net is short.
+# The tree must meet the slew limit by itself, because repair after
+# timing-driven placement keeps the driver list that placement built and
+# never visits drivers made here in the database. A BUFx8 reaches 180 ps at
+# SS into 92 fF, about 48 scan enables and their wire.
+proc scan_enable_tree {block limit} {
   set enable [scan_enable_net $block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set dbu [$block getDbUnitsPerMicron]
-  set bin [expr {round($bin_size * $dbu)}]
-  set bins {}
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+  set loads {}
   foreach iterm [$enable getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-      continue
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
+      lappend loads $iterm
     }
-    lassign [$inst getLocation] x y
-    dict lappend bins "[expr {$x / $bin}] [expr {$y / $bin}]" $iterm
   }
 
   set count 0
-  dict for {key iterms} $bins {
-    set net [odb::dbNet_create $block scan_en_bin_$count]
-    set buffer [odb::dbInst_create $block $master scan_en_buffer_$count]
-    [$buffer findITerm A] connect $enable
-    [$buffer findITerm Y] connect $net
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] x y
-      incr x_sum $x
-      incr y_sum $y
-      $iterm disconnect
-      $iterm connect $net
+  while {[llength $loads] > $limit} {
+    set inputs {}
+    foreach group [scan_enable_groups $loads $limit] {
+      set net [odb::dbNet_create $block scan_en_net_$count]
+      set buffer [odb::dbInst_create $block $master scan_en_buffer_$count]
+      [$buffer findITerm A] connect $enable
+      [$buffer findITerm Y] connect $net
+      set x_sum 0
+      set y_sum 0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr count
     }
-    $buffer setLocation [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
-    incr count
+    set loads $inputs
   }
   return $count
 }
