@@ -427,7 +427,9 @@ left 53,100 violations on 2,139,840 um of wire::
     cut spacing      V3 2,027   V4 2,116   V5 1,696   V6 1,488
 
 The slice's route had 10,109 after its first iteration and converged in
-six. DR_ITER_ONE
+six. At that rate the top's route could not end within this pass, so it
+was stopped in its second iteration, and the machine went to a probe of the
+next floorplan (below).
 
 Sign-off after the ECO
 ----------------------
@@ -448,11 +450,45 @@ entries both checks pass (structure 6 of 6, crossings 7 of 7). The top's
 other checks were not run in this pass after its function checks, since it
 has no final database.
 
-Sign-off
---------
+Scan enable, port buffers and ties
+----------------------------------
+
+The scan enable's slew came from its bins: the placement stage cut the
+flip-flops into 20 um squares and gave each square one BUFx4, and the
+repair after placement, run with the scan enable freed for exactly these
+nets, never touched them. It keeps the list of drivers that timing-driven
+placement built, and the 40 bin buffers were made in the database after it.
+The flow's repair walked 29,218 drivers, and a fresh session on the same
+database walked 29,258 and fixed every bin. The tree is therefore now built
+to meet the limit by itself: the pins are halved across the longer side of
+their box until no group has more than 48, each group gets a BUFx8 at its
+centre, and the same is done to the buffers' inputs until the port's net is
+short. The same stage now runs ``buffer_ports`` on the signal ports and
+``repair_tie_fanout`` on the tie cells. Slice placement, SS, placement
+parasitics, scan enable free (commit ``5c45843``, measured with a script on
+both databases)::
+
+                                          before     after
+    scan-enable worst slew (ps)           1,602.2    214.9
+    scan-enable pins over 320 ps           5,374        0
+    largest load count on one driver         352       45
+    slew, capacitance and fanout violators 5,416        0
+    input ports meeting logic (any kind)     610        0
+    tie cells (largest fanout)            1 (24)   24 (1)
+    setup WNS / TNS (ps)                 19.4 / 0  18.3 / 0
+    design area (um2)                      9,544    9,630
+
+With global-route parasitics on the new placement the worst scan-enable
+slew is 237.1 ps. The floorplan and scan check passes (53.0% placed, SLVT
+9.5%). The clock tree, route and sign-off were not run with the change, and
+the top's placement was not rerun with it.
+
+First sign-off runs
+-------------------
 
 ``signoff run`` was run on both levels with every check, and the early check
-on the last database of each level. Neither level has a final database, so
+on the last database of each level, before either level was routed. Neither
+level had a final database then, so
 every layout and timing check fails for want of its file, and the function
 checks carry the verdict.
 

@@ -18,8 +18,9 @@ The slice is routed clean, and a timing ECO by threshold-voltage swaps on
 its routed database closes its last setup and hold misses (+3.1 ps of setup
 and +2.9 ps of hold in `signoff`). It fails sign-off only on electrical
 rules: the scan enable reaches 1.87 ns of slew, since one buffer drives up
-to 351 flip-flops, and 18 ports meet logic without an input buffer. Both
-need the placement stage, and so a rebuild of both levels.
+to 351 flip-flops, and 18 ports meet logic without an input buffer. The
+placement stage has since been changed for both (measured at placement
+only), so `make` builds both levels again.
 
 The top's clock is now cut into three regions along the L before the tree
 is built, which brought its registers from 1,333 to 1,873 ps of insertion
@@ -133,10 +134,16 @@ ones, from the first full pass:
   buffers) with -160 ps left, on the hubs' skid registers behind their clock
   gates (143 to 186 ps later than the mean arrival that the port budgets
   count from) and on scan connections across gated branches.
-- The slice's scan enable reaches 1.87 ns of slew, since the placement
-  stage's scan-enable bins give up to 351 flip-flops to one BUFx4, and 18
-  slice ports meet logic without an input buffer. Both are placement-stage
-  fixes and rebuild both levels.
+- The routed slice's scan enable reaches 1.87 ns of slew, since the
+  placement stage's scan-enable bins gave up to 351 flip-flops to one BUFx4
+  (the repair after placement never saw those buffers, which were made after
+  its driver list), and 18 slice ports meet logic without an input buffer.
+  The placement stage now builds the scan enable as a BUFx8 tree of at most
+  48 loads a buffer, buffers every signal port and gives each constant pin
+  its own tie cell. At the slice's placement that takes the scan enable from
+  1,602 ps to 215 ps of slew (237 ps with global-route wires). The routed
+  slice and its sign-off of this pass predate the change, and `make` builds
+  both levels again with it.
 - Neighbouring flip-flops of a chain often sit on different gated branches,
   and the slice's clock-tree stage adds 8,836 hold buffers. An order that
   keeps a chain within a branch would save most of them.
