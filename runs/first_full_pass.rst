@@ -350,7 +350,9 @@ The region nets first took their drivers' names (``clk_region_hub``), which
 rejected the top's clock-tree netlist in the scan-shift flush for it. The
 stage now names the nets ``clk_hub``, ``clk_near`` and ``clk_far``. The
 clock-tree database of this pass was built before the fix, and its three
-nets were renamed in place by a one-off script before the global route, so
+nets were renamed in place before the global route (``rename clk_hub`` and
+so on, on the three nets of ``5_cts.odb``, then a check that no net shares an
+instance's name), so
 its other clock nets keep names derived from the old ones (``make`` builds
 the top again from its floorplan in any case, since the slice's views have
 changed with its ECO). With the rename, every chain of the top flushes on

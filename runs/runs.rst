@@ -302,3 +302,23 @@ route. A blank cell is a figure that the run did not reach.
      - 0
      - 16 swaps, SLVT 7.54%
      - *First full pass*
+   * - detailed route from that global route, twelve threads
+     - top
+     - first iteration of the detailed route; stopped in the second
+     -
+     -
+     -
+     -
+     - 53,100 after the first iteration (78 minutes)
+     - 2,139,840 um of wire
+     - *First full pass*
+   * - scan enable as a bounded BUFx8 tree, port buffers, ties (``5c45843``)
+     - slice
+     - placement
+     - +18.3
+     - 0
+     -
+     -
+     -
+     - 9,630 um2, 53%; scan-enable slew 215 ps (1,602 ps before)
+     - *First full pass*
