@@ -433,6 +433,27 @@ six. At that rate the top's route could not end within this pass, so it
 was stopped in its second iteration, and the machine went to a probe of the
 next floorplan (below).
 
+Probe of the next top floorplan
+-------------------------------
+
+The top was placed again in a worktree of its own, with the placement-stage
+changes of *Scan enable, port buffers and ties* (below) and two floorplan
+changes: hard keep-outs over the channels
+between the south leg's slices (from the die's edge to the slices' top
+edge), so that no repeater lands there, and a route adjustment of 0.10
+instead of 0.25. Global placement, the scan-enable tree (264 buffers),
+port buffers (526 on inputs, 316 on outputs), ties (12 TIEHI, 12 TIELO),
+design repair and setup repair (+5.9 ps) ran, but the final detailed
+placement failed (DPL-0036) on eight long-wire buffers. The repair puts
+them on the straight line between their pins, which crosses the channels,
+and the legalizer moves a cell at most 100 rows (27 um), while the channels
+are about 145 um deep. The keep-outs need buffering that avoids them, or
+a legalizer given more reach, before they can be used. No global route was
+reached, so the route adjustment is untested. A first try with the ties
+split in the floorplan stage failed in the power grid check, since the new
+tie cells sat beside the slices' pins, off the rows; the placement stage's
+split, followed by legalization, does not have that problem.
+
 Sign-off after the ECO
 ----------------------
 
@@ -548,7 +569,6 @@ Not run or not reached
   floorplan, since the slice's views changed with its ECO.
 - Flat timing and the measured port budgets, which need the routed top.
 - The shift mode's timing at the top.
-- The scan-enable and port-buffer fixes of the slice, and the tie cells and
-  channel keep-outs of the top, all placement-stage changes. A probe of the
-  first two on the slice's placement was started in a worktree and is not
-  part of this record.
+- The placement-stage changes (scan-enable tree, port buffers, ties) were
+  measured at the slice's placement and carried through the top's placement
+  probe, but neither level was routed with them.

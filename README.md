@@ -125,6 +125,10 @@ ones, from the first full pass:
   the die, and a few long nets across the south leg's slices: the two tie
   nets (one TIEHI and one TIELO cell for all the slices' constant pins) and
   long-wire buffers that placement put in the channels between slices.
+  The ties are now split in the placement stage. Keep-outs over the
+  channels were tried and made the final legalization fail on eight
+  long-wire buffers that the repair had put inside them, so they wait for
+  buffering that avoids the channels.
   Flat timing, the top's layout and timing sign-off, its hand-off views and
   a whole `make signoff` wait for the routed top.
 - The top's repair after global route is left out, since each move was
