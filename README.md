@@ -48,7 +48,7 @@ another run is named.
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
 | top cells | about 15,000 (limits file: 30,000) | 30,298 cells at synthesis, above the 30,000; the size check (at most 1.5 times that figure) passes | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.54% after its ECO, top 3.8% after its clock tree | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 7.54% after its ECO (stage log), top 3.8% after its clock tree | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice within its 0.5%; top not run (not routed) | `signoff` ir on the slice |
@@ -120,7 +120,7 @@ ones, from the first full pass:
 
 - The top is not routed. Its detailed route started from a global route
   with 21,117 of overflow and had 46,382 violations after its first
-  iteration (80 minutes on twelve threads). The overflow is one track over
+  iteration (78 minutes on twelve threads). The overflow is one track over
   capacity where S7's buses cross S6 on M7, routes through the notch outside
   the die, and a few long nets across the south leg's slices: the two tie
   nets (one TIEHI and one TIELO cell for all the slices' constant pins) and
