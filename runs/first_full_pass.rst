@@ -448,8 +448,22 @@ placement failed (DPL-0036) on eight long-wire buffers. The repair puts
 them on the straight line between their pins, which crosses the channels,
 and the legalizer moves a cell at most 100 rows (27 um), while the channels
 are about 145 um deep. The keep-outs need buffering that avoids them, or
-a legalizer given more reach, before they can be used. No global route was
-reached, so the route adjustment is untested. A first try with the ties
+a legalizer given more reach, before they can be used. The keep-outs were
+then removed from the probe's power-grid database and the top placed again
+with the placement-stage changes alone (+21.6 ps of setup, 162,138 um2,
+28%). The one-iteration global route probe on it, against the same probe on
+the placement of the scan fix::
+
+    placement                       adjustment   overflow   M3       M5       M7 use
+    scan fix                        0.25          73,883    44,537   20,833   4.13%
+    scan enable tree, ports, ties   0.25          82,352    51,662   19,207   4.18%
+    scan enable tree, ports, ties   0.10          77,263    50,851   20,177   3.39%
+
+The ties and port buffers do not reduce it, and holding back fewer tracks
+hardly helps. The vertical overflow stays on M3 and M5 while M7 is almost
+unused, so the router is not taking the west leg's buses onto M7 over S6.
+Why was not found in this pass; it has to be understood before the top is
+routed again. A first try with the ties
 split in the floorplan stage failed in the power grid check, since the new
 tie cells sat beside the slices' pins, off the rows; the placement stage's
 split, followed by legalization, does not have that problem.

@@ -322,3 +322,13 @@ route. A blank cell is a figure that the run did not reach.
      -
      - 9,630 um2, 53%; scan-enable slew 215 ps (1,602 ps before)
      - *First full pass*
+   * - placement-stage changes on the top, one-iteration global route probe
+     - top
+     - placement and global route probe (worktree)
+     - +21.6
+     - 0
+     -
+     - 82,352 (77,263 at adjustment 0.10)
+     -
+     - 162,138 um2, 28%
+     - *First full pass*

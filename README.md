@@ -128,7 +128,10 @@ ones, from the first full pass:
   The ties are now split in the placement stage. Keep-outs over the
   channels were tried and made the final legalization fail on eight
   long-wire buffers that the repair had put inside them, so they wait for
-  buffering that avoids the channels.
+  buffering that avoids the channels. A global route probe of a placement
+  with the ties split still had 82,352 of overflow after one iteration,
+  mostly on M3 and M5 over the west leg with M7 at 4% use, so the router is
+  not taking S7's buses onto M7, and that has to be understood first.
   Flat timing, the top's layout and timing sign-off, its hand-off views and
   a whole `make signoff` wait for the routed top.
 - The top's repair after global route is left out, since each move was
