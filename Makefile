@@ -76,13 +76,13 @@ $(SLICE)/5_cts.odb: $(SLICE)/5_cts.stamp $(SLICE)/4_place.odb
 	$(call run,mle_slice,CORNERS="SS FF" $(OPENROAD) -exit flow/cts.tcl,5_cts)
 
 $(SLICE)/6_1_global.stamp: $(SLICE)/5_cts.stamp FORCE
-	$(call stamp,$(SETUP) flow/global_route.tcl flow/mle_slice.vars.tcl $(SLICE_SDC) $(SLICE)/5_cts.stamp)
+	$(call stamp,$(SETUP) flow/global_route.tcl flow/mle_slice.vars.tcl flow/mle_slice_route.tcl $(SLICE_SDC) $(SLICE)/5_cts.stamp)
 
 $(SLICE)/6_1_global.odb: $(SLICE)/6_1_global.stamp $(SLICE)/5_cts.odb
 	$(call run,mle_slice,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/global_route.tcl,6_1_global)
 
 $(SLICE)/6_route.stamp: $(SLICE)/6_1_global.stamp FORCE
-	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_slice.vars.tcl $(SLICE_SDC) $(SLICE)/6_1_global.stamp)
+	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_slice.vars.tcl flow/mle_slice_route.tcl $(SLICE_SDC) $(SLICE)/6_1_global.stamp)
 
 $(SLICE)/6_route.odb: $(SLICE)/6_route.stamp $(SLICE)/6_1_global.odb
 	$(call run,mle_slice,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
@@ -167,13 +167,13 @@ $(TOP)/5_cts.odb: $(TOP)/5_cts.stamp $(TOP)/4_place.odb
 	mv $(TOP)/clock/5_cts.odb $@
 
 $(TOP)/6_1_global.stamp: $(TOP)/5_cts.stamp FORCE
-	$(call stamp,$(SETUP) flow/global_route.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/5_cts.stamp)
+	$(call stamp,$(SETUP) flow/global_route.tcl flow/mle_top.vars.tcl flow/mle_top_route.tcl $(TOP_SDC) $(TOP)/5_cts.stamp)
 
 $(TOP)/6_1_global.odb: $(TOP)/6_1_global.stamp $(TOP)/5_cts.odb
 	$(call run,mle_top,NUM_THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/global_route.tcl,6_1_global)
 
 $(TOP)/6_route.stamp: $(TOP)/6_1_global.stamp FORCE
-	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/6_1_global.stamp)
+	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_top.vars.tcl flow/mle_top_route.tcl $(TOP_SDC) $(TOP)/6_1_global.stamp)
 
 $(TOP)/6_route.odb: $(TOP)/6_route.stamp $(TOP)/6_1_global.odb
 	$(call run,mle_top,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/${design}_route.tcl
 read_db $out_dir/6_1_global.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -7,7 +8,13 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 set_routing_layers -clock M4-$max_routing_layer -signal $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log -verbose 1
+# A level may stop the router after a given iteration
+# (detail_route_end_iteration); what is left stands in its report.
+set end_iteration {}
+if {[info exists detail_route_end_iteration]} {
+  set end_iteration [list -droute_end_iter $detail_route_end_iteration]
+}
+detailed_route -output_drc $out_dir/6_route_drc.rpt -output_maze $out_dir/6_maze.log {*}$end_iteration -verbose 1
 
 write_db $out_dir/6_2_detail.odb
 

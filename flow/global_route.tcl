@@ -1,4 +1,8 @@
 source flow/setup.tcl
+# A level's routing settings are in a file of their own, an input of its
+# routing stages only, so that a change to them starts the level again at
+# global route.
+source flow/${design}_route.tcl
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -33,14 +37,29 @@ report_worst_slack -min -digits 1
 
 # REPAIR AFTER GLOBAL ROUTE
 # Same order as after the tree: design rules, setup in functional operation,
-# then hold with the scan enable free. A level can leave this repair out with
-# repair_after_global_route 0 in its settings.
-if {![info exists repair_after_global_route] || $repair_after_global_route} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
-  set_case_analysis 0 [get_ports scan_en]
+# then hold with the scan enable free. A level names the passes it runs
+# (global_route_repairs, any of design, setup and hold; all three by default).
+set repairs {design setup hold}
+if {[info exists global_route_repairs]} {
+  set repairs $global_route_repairs
+}
+foreach repair $repairs {
+  if {$repair ni {design setup hold}} {
+    error "global_route_repairs: unknown pass $repair"
+  }
+}
+if {[llength $repairs] > 0} {
+  if {"design" in $repairs} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+  }
+  if {"hold" in $repairs} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
+    set_case_analysis 0 [get_ports scan_en]
+  }
   global_route -start_incremental
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_congestion_repair.rpt

@@ -24,9 +24,7 @@ set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M6
 set pin_layer M5
-# The first global route overflowed only beside the descriptor SRAM, so the
-# block is derated less than the platform's 0.25.
-set route_adjustment 0.15
+# The global and detailed router's settings are in flow/mle_slice_route.tcl.
 
 # POWER GRID
 set power_pin_layer M6

@@ -36,21 +36,7 @@ set max_routing_layer M8
 set signal_top_layer M7
 set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
-set route_adjustment 0.25
-# Over the slices M7 carries only straight wires, with no pins and no turns,
-# since no horizontal layer is open there. It is not derated: at 0.25 the
-# router saw S7's pins, up to 10.4 a um over 10 um of the slice's edge,
-# against 10.3 M7 tracks a um left between the power straps, and at 0.05 a
-# global-route cell of 0.57 um still kept 7 of its 8.9 tracks, which left 40
-# columns over S6 one track short. At 0 none is.
-set route_layer_adjustments {M7 0.0}
-set route_congestion_iterations 20
-
-# The repair after global route times each move on an incremental global
-# route, and on the top the first setup pass over 480 endpoints ran 45
-# minutes without finishing. The top is repaired after its clock tree only,
-# so the delay that the route adds stays in its final timing.
-set repair_after_global_route 0
+# The global and detailed router's settings are in flow/mle_top_route.tcl.
 
 # POWER GRID
 set strap_pitch 5.4

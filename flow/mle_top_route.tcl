@@ -1,0 +1,37 @@
+# ROUTING SETTINGS OF THE TOP
+# Read by its global and detailed route stages only, so that a change here
+# starts the top again at global route.
+
+set route_adjustment 0.25
+# Over the slices M7 carries only straight wires, with no pins and no turns,
+# since no horizontal layer is open there. It is not derated: at 0.25 the
+# router saw S7's pins, up to 10.4 a um over 10 um of the slice's edge,
+# against 10.3 M7 tracks a um left between the power straps, and at 0.05 a
+# global-route cell of 0.57 um still kept 7 of its 8.9 tracks, which left 40
+# columns over S6 one track short. At 0 none is.
+#
+# M2 and M3 are derated more (0.6 and 0.45). The third build's detailed
+# route left 22,760 violations after its first iteration, 45% of them on M2,
+# and 7,200 in the three 50 um squares at x 50 to 200 um, y 200 to 250 um,
+# where the hub's cells are densest (up to 45% of a 20 um square, 15.7 pins
+# a square um) under the spine's buses. A probe of the global route on the
+# same clock-tree database with these adjustments cut M2's demand over the
+# die from 1,187,221 to 683,478 and the overflow from 7,704 to 3,240 (all but
+# 10 of it on M6 at the slices' pin edges).
+set route_layer_adjustments {M2 0.6 M3 0.45 M7 0.0}
+set route_congestion_iterations 20
+
+# The repair after global route times each move on an incremental global
+# route, and on the top the first setup pass over 480 endpoints ran 45
+# minutes without finishing. The top repairs design rules only there (14
+# minutes in a probe on the third build's global route, 395 buffers and 332
+# resized cells for 846 slew violators); the setup misses that the route
+# adds stay in its final timing.
+set global_route_repairs {design}
+
+# In this pass the detailed route stops after its first iteration (73
+# minutes on the third build's global route; a later iteration took about
+# 2.5 hours), so that the top reaches its final database and sign-off; the
+# violations left stand in its report and in the routing check. This is a
+# time limit of the pass, not a closure setting.
+set detail_route_end_iteration 0
