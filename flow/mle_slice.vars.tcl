@@ -29,6 +29,12 @@ set pin_layer M5
 # POWER GRID
 set power_pin_layer M6
 set strap_pitch 5.4
+# The M5 straps feed the rails. At the M6 pitch of 5.4 um the static drop was
+# 0.553% (VDD) and 0.509% (VSS) against 0.5%, at a few clock buffers, most of
+# it along the M1 and M2 rails between straps; a probe on the routed slice
+# with the grid rebuilt at 2.7 um had 46% less worst drop than at 5.4 um
+# (run record *Third build of both levels*).
+set m5_strap_pitch 2.7
 
 # PLACEMENT
 # Cells take 39% of the area outside the SRAMs. At a density of 0.65 they
