@@ -47,12 +47,14 @@ reason = "held while the acknowledge is high, taken under the synchronized ackno
 
 # SCAN
 # Chains are stitched by location after placement, so the synthesized netlist
-# has plain flip-flops and the RTL's scan outputs are tied.
+# has plain flip-flops and the RTL's scan outputs are tied. The stitching also
+# drives the slices' scan inputs, which the synthesized netlist ties, and
+# which a slice reads only while scan_en is high.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan chains are stitched after placement, through the slices' scan inputs, which functional operation does not read"
 
 [[macro]]
 name = "fakeram_256x128"
