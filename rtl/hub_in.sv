@@ -35,7 +35,7 @@ module hub_in #(
   // CREDIT COUNTERS
   logic [1:0] west_credit_q;
   logic [SLICES-1:0] credit_pulse;
-  logic [2:0] credit_count [SLICES];
+  logic [SLICES-1:0][2:0] credit_count;
   logic [SLICES-1:0] credit_held;
   logic [SLICES-1:0] credit_full;
 
