@@ -32,12 +32,14 @@ sign-off configuration holds the constraints to those figures.
 Measured use
 ------------
 
-The split has not yet been measured on routed levels with extracted
-parasitics, because neither level has a routed database from the first full
-pass. One estimate exists: the flat timing script on netlists written from
-the trial placement of both levels (``NUM_CTX`` 16), with parasitics
-estimated from placement and ideal clocks, at SS. Its worst core path
-through each slice copy, as the time it takes on its own side of the pin:
+The split was measured on the top's first routed netlist (the third build's
+route, stopped after the first detailed-route iteration, with no repair
+after global route) and the slice's second build, by the flat timing script
+with extracted parasitics of both levels and propagated clocks (run record
+*Third build of both levels*, reports ``runs/flat_timing_SS.txt`` and
+``runs/flat_timing_FF.txt``). The worst core path through each slice copy
+at SS, as the time it takes on its own side of the pin from the mean clock
+arrival at that slice:
 
 .. list-table::
    :header-rows: 1
@@ -45,35 +47,52 @@ through each slice copy, as the time it takes on its own side of the pin:
    * - slice
      - top to slice, top side (705 ps)
      - slice to top, slice side (471 ps)
+     - flat setup slack
    * - ``u_slice0``
-     - 337 ps
-     - 312 ps
+     - 453 ps
+     - 216 ps
+     - +287 ps
    * - ``u_slice1``
-     - 315 ps
-     - 155 ps
+     - 540 ps
+     - 320 ps
+     - +272 ps
    * - ``u_slice2``
-     - 361 ps
-     - 174 ps
+     - 599 ps
+     - 270 ps
+     - +145 ps
    * - ``u_slice3``
-     - 549 ps
-     - 136 ps
+     - 779 ps
+     - 280 ps
+     - +14 ps
    * - ``u_slice4``
-     - 874 ps
-     - 167 ps
+     - 979 ps
+     - 261 ps
+     - -265 ps
    * - ``u_slice5``
-     - 952 ps
-     - 199 ps
+     - 1,023 ps
+     - 260 ps
+     - -328 ps
    * - ``u_slice6``
-     - 492 ps
-     - 208 ps
+     - 610 ps
+     - 262 ps
+     - +99 ps
    * - ``u_slice7``
-     - 553 ps
-     - 184 ps
+     - 636 ps
+     - 242 ps
+     - +63 ps
 
-The two far slices of the south leg take more than the top's 705 ps, and
-their paths still meet the period flat (+161 ps and +63 ps) only because the
-slice side of those inputs is a register right at the pin. The slice side
-uses at most 312 ps of its 471 ps. We expect to move about 150 ps from the
-slice's share to the top's for the inputs of S4 and S5 once routed timing
-confirms it, or to add a register stage at those slices' inputs in the
-spine. Ring ports reach at most 2,472 ps of their 3,000 ps at ``u_slice5``.
+The three slices at the far end of the south leg take more than the top's
+705 ps, and S4 and S5 miss the period flat. Their worst inputs come from the
+far station's registers over long spine nets that were buffered against the
+placement's estimate (0.7 ns of wire delay and 2 ns of slew at S5's
+``app_data`` pins in the global route). The slice side uses at most 320 ps
+of its 471 ps. A slice pin has no transition limit in the slice's timing
+view, so the repair after global route does not see those slews. Moving
+150 ps of the slice's share to the top for S3 to S5, or a register stage in
+the spine ahead of them, remains open. Ring ports reach at most 2,239 ps of
+their 3,000 ps (``u_slice6``).
+
+Inside the slices, flat hold at SS is up to 14.4 ps worse than the slice
+alone (``u_slice5``), and at FF up to 15.3 ps, which takes S0, S1, S2, S3,
+S5 and S6 below zero there (-12.9 ps at worst). The slice's own hold margin
+at FF (2.4 ps) does not cover that difference.

@@ -484,9 +484,22 @@ is shared as 0.5% in a slice and 2.5% at the top. Macro power is taken as
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3e47935``, the last change to ``rtl/``. The
-first full pass through routing and sign-off called for no further RTL
-change, and coverage stands at 98.9% of lines and branches in the slice and
-99.2% of lines and 99.0% of branches at the top. A later RTL change needs a
-reason from a report, a review or a failing test, and the commit that makes
-it names that reason.
+The RTL is frozen at commit ``3e47935``. At freeze, coverage stood at 98.9%
+of lines and branches in the slice and 99.2% of lines and 99.0% of branches
+at the top. A later RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it names that reason.
+
+Changes since freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``d8331d6``
+     - ``hub_in``'s credit counters are a packed array
+     - sign-off's RTL comparison of the top's first routed netlist: the
+       unpacked array was synthesized as a memory and reshaped, so 197 RTL
+       registers had no partner and 722 registers that they steer compared
+       unequal
