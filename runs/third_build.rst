@@ -155,3 +155,25 @@ pass, and the static drop is 0.18% on VDD and 0.19% on VSS (1.25 mV and
 1.36 mV, against 0.553% and 0.509% with the sparser straps). The ir check
 itself failed because its pending row no longer matched a failure; the
 row was removed. Setup +13.6 ps and hold +3.2 ps in sign-off, 36.4 mW.
+
+Top, fourth build
+-----------------
+
+``make`` from synthesis (the settings file changed, and ``hub_in`` with it)
+on the slice's third build::
+
+    stage          setup WNS   hold WNS    other
+    synthesis                              30,286 cells (30,298 before the hub change)
+    placement      +5.1 ps                 162,450 um2, 28%; 15 slew violators (up to 482 ps); largest legalization move 102.4 um
+    clock tree     -128.7 ps   -147.5 ps   before repair; the hold repair stopped with an error
+
+The hold repair after the tree started from -146.5 ps (-116.4 ps in the
+third build), inserted 16,946 buffers and stopped at its limit of 30% of
+the instances with -87.3 ps left, which OpenROAD raises as an error
+(RSZ-0060, "Max buffer count reached"), so ``make`` stopped. The third build
+had ended its repair on its own at 13,266 buffers and -79.2 ps. The worst
+hold paths run from the top's input ports (``hdr_data``, ``ev_data``),
+whose minimum delay of 0 counts from the mean clock arrival, into the hubs'
+skid registers, whose clock passes a clock gate and arrives about 100 ps
+after the mean at FF. The top has no routed database from ``make`` in this
+pass.

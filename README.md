@@ -11,43 +11,46 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 
 ![mle_slice, routed](runs/mle_slice_final.png)
 
+![mle_top, first routed probe](runs/mle_top_probe_route.png)
+
 **Status: first full pass, not signed off.** The RTL is frozen at commit
-`3e47935`.
+`3e47935`; the one change since, with its reason, is listed under *RTL
+freeze* in the specification.
 
-The slice's second build (commit `459cf2f`, run record *Second build of
-both levels*) is routed clean, and a timing ECO by threshold-voltage swaps
-on its routed database closes its last setup and hold misses. `signoff`
-passes 26 of its checks, electrical among them (+12.2 ps of setup, +2.4 ps
-of hold), and fails on static IR drop: 0.553% on VDD and 0.509% on VSS
-against 0.5%, at a leaf buffer of the clock tree.
+The slice's third build (run record *Third build of both levels*) is routed
+clean, and a timing ECO by threshold-voltage swaps on its routed database
+closes its last setup misses. With M5 straps twice as dense as before, its
+static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%, and `signoff`
+passes all 26 of its checks that apply (+13.6 ps of setup, +3.2 ps of hold);
+its whole run flagged only the IR row in `signoff/pending`, which no longer
+matched a failure and was removed.
 
-The top's clock is cut into three regions along the L before the tree is
-built. Its global route had left overflow where S7's buses cross S6 on M7
-and across the south slices. The cause is now known and fixed: the router
-derated M7, whose columns over S6 cannot shift sideways (no horizontal
-layer is open over a slice), below the density of S7's pins, and repeaters
-of long scan-out nets were legalized into the channels between the south
-slices. The channels are closed to cells (overflow across the south slices
-1,358 edges to 0) and M7 is no longer derated (two-dimensional overflow 2
-in a probe, against 18,996 at 0.05). The top is not routed in this pass:
-its detailed route from the 0.05 route was stopped at half of its first
-iteration, and the rebuild with M7 at 0 (global route 7,704 of overflow
-from layer assignment, one edge in two dimensions) was still in detailed
-route when the pass closed, so the top has no final database and no layout
-or timing sign-off. Its function checks pass, and so do structure
-and crossings on its clock-tree netlist of the first pass. What each run
-showed is in the run records *First full pass* and *Second build of both
-levels*, and every failure stands in `signoff/pending`.
+The top has been routed once, as a probe: the third build's global route
+with the detailed route stopped after its first iteration (22,760
+violations, mostly on M2 under the hub's densest cells). Final timing on it
+is -189.3 ps of setup and -112.6 ps of hold, and flat timing across both
+levels -328.3 ps (SS) and -98.1 ps of hold (FF), where the far end of the
+south leg takes more than the top's share of the period. Sign-off on that
+probe passed placement, grid, macros and power, and found two faults that
+are fixed since: the slices' scan inputs needed holding in the functional
+comparison, and synthesis had turned the hubs' credit counters into a
+memory, which broke the RTL comparison. The top's fourth build (`make`,
+with M2 and M3 derated, design-rule repair after global route and the
+detailed route stopped after its first iteration) stopped in its clock-tree
+stage: the hold repair reached its buffer limit (RSZ-0060, 16,946 buffers,
+-87.3 ps left), so the top has no routed database from `make`. What each
+run showed is in the run records, and every failure stands in
+`signoff/pending`.
 
 ## Targets and measured results
 
-Slice figures are from its second build (run record *Second build of both
-levels*), top figures from the first full pass (run record *First full
-pass*) unless another run is named.
+Slice figures are from its third build, top figures from the routed probe
+of the third build's route (both in run record *Third build of both
+levels*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +12.2 ps setup, +2.4 ps hold; top (second build) after its clock tree -29.6 ps setup, -75.3 ps hold (wires estimated from placement), after global route -322.4 ps and -91.3 ps (wires estimated from the route, no repair) | `signoff` slack on the slice; flow reports of the top |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top probe routed and extracted: -189.3 ps setup, -112.6 ps hold (no repair after global route) | `signoff` slack on the slice; final-stage report of the top probe |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -55,13 +58,13 @@ pass*) unless another run is named.
 | event to fired command | at most 13 cycles | 12 | bench `test=latency` |
 | coverage | 90% of lines and branches | slice 98.85% and 98.86%, top 99.17% and 98.95% | `signoff --only coverage` |
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
-| top cells | about 15,000 (limits file: 30,000) | 30,298 cells at synthesis, above the 30,000; the size check (at most 1.5 times that figure) passes | `signoff` size check on the top |
+| top cells | about 15,000 (limits file: 30,000) | 30,286 cells at synthesis (fourth build), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.6% at its final database, top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 7.7% after its ECO (third build), top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.553% (VDD) and 0.509% (VSS), over its 0.5%; top not run (not routed) | `signoff` ir on the slice |
-| flat timing with parasitics | both levels | not run: the top has no routed netlist | |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top not run to the end | `signoff` ir on the slice |
+| flat timing with parasitics | both levels | SS setup -328.3 ps, FF hold -98.1 ps; S3 to S5 over the top's 705 ps share | `scripts/flat_timing.sh` on the top probe and the slice's second build (`runs/flat_timing_SS.txt`, `runs/flat_timing_FF.txt`) |
 
 The SRAM macros have a typical view only, so every timing figure that
 involves them is an estimate with a 10% derate.
@@ -127,35 +130,39 @@ In `runs/`, the table *Runs* and a record of each deciding run.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones:
 
-- The top is not routed. The second build's global route (M7 derated by
-  0.05) left 18,996 of overflow in 40 columns over S6 and 11 beside it,
-  each one track over; its detailed route was stopped at half of its first
-  iteration (21,634 violations). The third build, with M7 not derated,
-  routed globally with 7,704 of overflow, all from layer assignment (M6
-  7,205, M7 495) and one edge in two dimensions; its detailed route had
-  22,760 violations after its first iteration (53,100 in the first pass,
-  mostly on M2 now, M7 nearly clean) and had not ended when this pass
-  closed. Flat timing, the top's layout and timing
-  sign-off, its hand-off views and a whole `make signoff` wait for the
-  routed top.
-- The top's setup after global route is -259.6 ps in the third build
-  (-322.4 ps and 1,089 failing endpoints in the second): long nets buffered
-  against the placement's estimate are slower on the global route's layers
-  (the second build's worst, to S5's `app_data[251]`, has 2,225 ps of slew
-  at the pin). The repair after global route is left out at the top,
-  since each move was timed on an incremental global route and its first
-  setup pass ran 45 minutes without finishing. The top has no ECO stage
-  yet. The top's placement also ends with 23 slew violators (up to 482 ps,
-  at a long-wire buffer's input); the legalizer, with its new reach, moved
-  cells by up to 102 um there, and whether the violators are among them
-  was not checked.
-- The top's hold repair after its clock tree reached its limit (13,266
-  buffers) with -75.3 ps left (-160 ps in the first pass), on the hubs'
-  skid registers behind their clock gates and on scan connections across
-  gated branches.
-- The slice's static IR drop is 0.553% (VDD) and 0.509% (VSS) against
-  0.5%, worst at a leaf buffer of its clock tree, with the grid unchanged
-  from the first pass, whose sign-off passed.
+- The top has no routed database from `make`. Its fourth build stopped in
+  the clock-tree stage, where the hold repair reached its limit of 30% of
+  the instances (RSZ-0060, 16,946 buffers, -87.3 ps left; the third build
+  stopped short of the limit at 13,266 buffers and -79.2 ps). The worst
+  hold paths run from input ports, whose minimum delay counts from the mean
+  clock arrival, into the hubs' skid registers behind their clock gates,
+  whose clock arrives about 100 ps after the mean. The clock-tree stage
+  needs those branches balanced, or the repair's limit and its failure
+  handled, and the change reruns both levels.
+- The only routed top is a probe (the third build's route, first detailed
+  route iteration only): 22,760 routing violations, 4,337,691 filler cells
+  in the empty rows (1.18 GB database; a sign-off process holding it was
+  stopped by the kernel's out-of-memory handler once, beside a slice
+  route), setup -189.3 ps and hold -112.6 ps at its final stage. Its
+  sign-off ran in part: placement, grid, macros, power, bench, coverage,
+  design, size, structure, gatesim and crossings pass; the RTL comparison
+  failed (cause fixed in the RTL since) and equivalence failed on the
+  slices' scan inputs (held since, then passed). Routing, DRC, LVS, IR,
+  timing and constraint checks were not run on it to the end.
+- Flat timing on that probe: the far station's outputs to S3, S4 and S5 take
+  779 to 1,023 ps of the top's 705 ps share (setup -328.3 ps at SS), and
+  flat hold inside the slices is up to 15 ps worse than each slice alone
+  (-12.9 ps at FF). The split of the period at those slices, or a register
+  stage in the spine, is open (*Slice port budgets*).
+- A slice pin has no transition limit in the slice's timing view, so the
+  repair after global route leaves 2 ns slews at S5's inputs; a probe with
+  a limit on the whole design had not progressed after 64 minutes.
+- The detailed route of the top stops after its first iteration in this
+  pass (`detail_route_end_iteration`), a time limit that a closure build
+  must remove.
+- Synthesis merges the reset tree's duplicate registers, so one register
+  drives the resets of all stations and slices; the RTL comparison accepts
+  it, and it was left as it is.
 - Neighbouring flip-flops of a chain often sit on different gated branches,
   and the slice's clock-tree stage adds 7,629 hold buffers (second build). An order that
   keeps a chain within a branch would save most of them.
@@ -167,8 +174,8 @@ ones:
   M8 is closed to signals by an obstruction over the die. The floorplan check
   holds both.
 - Per-slice port budgets are still the starting split (705 ps outside, 471 ps
-  inside the slice). *Slice port budgets* gives the method; its measured
-  table waits for flat timing of the routed top.
+  inside the slice); *Slice port budgets* has the measured use on the routed
+  probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
 - Mutation testing passes at both levels (slice 26 of 30 and 18 of 20 in
   control logic, top 27 of 30 and 17 of 20). The survivors change only
