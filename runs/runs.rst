@@ -372,3 +372,43 @@ route. A blank cell is a figure that the run did not reach.
      - 22,760 after the first iteration (73 minutes)
      - 164,562 um2, 29%
      - *Second build of both levels*
+   * - third build's route, detailed route stopped after its first iteration, final stage and GDS (probe)
+     - top
+     - final database and GDS (probe); sign-off in part; flat timing
+     - -189.3 (flat -328.3)
+     - -117,260.5
+     - -112.6 (flat FF -98.1)
+     - 7,704
+     - 22,760
+     - 164,562 um2, 29%; 4,337,691 filler cells
+     - *Third build of both levels*
+   * - M5 straps every 2.7 um (``make``, ``aef3701``)
+     - slice
+     - final database, GDS and views; ECO of 16 VT swaps
+     - +15.1 (sign-off +13.6)
+     - 0
+     - +3.2 (sign-off +3.2)
+     - 0
+     - 0
+     - 10,472 um2, 58%; IR drop 0.18% and 0.19%; sign-off 26 checks pass
+     - *Third build of both levels*
+   * - M2 and M3 derated by 0.6 and 0.45, probe on the third build's clock-tree database
+     - top
+     - global route probe, 20 iterations
+     - -282.3
+     -
+     - -92.4
+     - 3,240 (M6 3,230)
+     -
+     -
+     - *Third build of both levels*
+   * - fourth build (``make``; flow ``13e0219``, RTL ``d8331d6``)
+     - top
+     - clock tree, stopped by the hold repair's buffer limit (RSZ-0060)
+     - +5.1 at placement
+     -
+     - -87.3 after 16,946 hold buffers
+     -
+     -
+     - 162,450 um2, 28% at placement
+     - *Third build of both levels*
