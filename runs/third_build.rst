@@ -177,3 +177,14 @@ whose minimum delay of 0 counts from the mean clock arrival, into the hubs'
 skid registers, whose clock passes a clock gate and arrives about 100 ps
 after the mean at FF. The top has no routed database from ``make`` in this
 pass.
+
+A probe of the same clock-tree stage with the repair's limit at 45% (and
+its error caught) inserted 23,246 hold buffers and stopped at the same
+-87.6 ps, on a scan hop: the near station's ``u_res_merge.entry[553]_reg``
+(clock at 640 ps, FF) shifts into ``far_loop_data[7]_reg``, whose clock
+comes from the hub region through the far station's loop clock gate and a
+chain of long-wire buffers and arrives at 806 ps. Setup after that repair
+was -108.5 ps (TNS -5.4 ns), 164,927 um2. The chains are stitched by
+location alone, so they hop between clock regions and gated branches; a
+clock-aware order, and the far station's clock gates placed with their
+registers, are the fixes this points to. Neither was made in this pass.
