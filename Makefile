@@ -136,8 +136,12 @@ $(TOP)/1_synth.stamp: FORCE
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
 	$(call run,mle_top,$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(SLICE)/views.stamp FORCE
-	$(call stamp,$(SETUP) flow/mle_top_floorplan.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/1_synth.stamp $(SLICE)/views.stamp)
+# The top reads the slice's abstract and timing views, so it starts again
+# when their content changes, not whenever the slice's flow does.
+SLICE_VIEWS := $(SLICE)/views/mle_slice.lef $(SLICE)/views/mle_slice_ss.lib $(SLICE)/views/mle_slice_tt.lib $(SLICE)/views/mle_slice_ff.lib
+
+$(TOP)/2_floorplan.stamp: $(TOP)/1_synth.stamp $(SLICE)/views/mle_slice.lef FORCE
+	$(call stamp,$(SETUP) flow/mle_top_floorplan.tcl flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/1_synth.stamp $(SLICE_VIEWS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.stamp $(TOP)/1_synth.v $(SLICE)/views/mle_slice.lef
 	$(call run,mle_top,$(OPENROAD) -exit flow/mle_top_floorplan.tcl,2_floorplan)

@@ -98,7 +98,14 @@ legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30
+# At its buffer limit the hold repair stops with an error (RSZ-0060); the
+# stage goes on, and what is left stands in its hold report.
+if {[catch {repair_timing -hold -hold_margin 15 -max_utilization 70 -max_buffer_percent 30} message]} {
+  if {![string match "*RSZ-0060*" $message]} {
+    error $message
+  }
+  puts "hold repair stopped at its buffer limit: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 legalize
 optimize_mirroring
