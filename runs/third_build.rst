@@ -188,3 +188,10 @@ was -108.5 ps (TNS -5.4 ns), 164,927 um2. The chains are stitched by
 location alone, so they hop between clock regions and gated branches; a
 clock-aware order, and the far station's clock gates placed with their
 registers, are the fixes this points to. Neither was made in this pass.
+
+The clock-tree stage now reports the hold repair's RSZ-0060 and goes on
+(commit ``8aa8d6b``), and the top's floorplan stamp hashes the slice's views
+rather than the slice's stamp chain. The change to the shared stage reruns
+the slice from its clock tree; ``make all`` was started again from that
+commit and had not reached the top's detailed route when this record was
+written.
