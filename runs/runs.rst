@@ -390,7 +390,7 @@ route. A blank cell is a figure that the run did not reach.
      - +3.2 (sign-off +3.2)
      - 0
      - 0
-     - 10,472 um2, 58%; IR drop 0.18% and 0.19%; sign-off 26 checks pass
+     - 10,472 um2, 58%; IR drop 0.18% and 0.19%; SIGNOFF PASS (27 checks)
      - *Third build of both levels*
    * - M2 and M3 derated by 0.6 and 0.45, probe on the third build's clock-tree database
      - top

@@ -195,3 +195,6 @@ rather than the slice's stamp chain. The change to the shared stage reruns
 the slice from its clock tree; ``make all`` was started again from that
 commit and had not reached the top's detailed route when this record was
 written.
+
+A second whole run of the slice's sign-off, with the IR row removed, ended
+in SIGNOFF PASS (27 checks, the same figures, ``--record``).

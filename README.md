@@ -20,10 +20,9 @@ freeze* in the specification.
 The slice's third build (run record *Third build of both levels*) is routed
 clean, and a timing ECO by threshold-voltage swaps on its routed database
 closes its last setup misses. With M5 straps twice as dense as before, its
-static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%, and `signoff`
-passes all 26 of its checks that apply (+13.6 ps of setup, +3.2 ps of hold);
-its whole run flagged only the IR row in `signoff/pending`, which no longer
-matched a failure and was removed.
+static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%. **`signoff`
+passes on the slice (SIGNOFF PASS, 27 checks)**, with +13.6 ps of setup and
++3.2 ps of hold; `signoff/pending` has no slice row left.
 
 The top has been routed once, as a probe: the third build's global route
 with the detailed route stopped after its first iteration (22,760
