@@ -43,6 +43,29 @@ Final stage (extraction, both corners in one session)::
 
 The layout picture is ``runs/mle_top_probe_route.png``.
 
+Sign-off on the routed top
+--------------------------
+
+``signoff run`` on a copy of the top's configuration pointed at the probe's
+database and GDS, and at copies of the slice's second-build views, GDS and
+netlist, taken before the slice was built again. The first whole run
+(three cores) was stopped by the kernel's out-of-memory handler after 1 h
+10 min (its process held 16.8 GB beside a 15 GB slice route); a second run
+(two cores) took the layout and timing checks alone, without DRC and LVS::
+
+    PASS  size, design, structure, coverage, bench, gatesim, crossings
+    PASS  placement, grid, macros, power, parasitics, corners
+    FAIL  equiv        16 of 5,024 slice inputs differ (the slices' scan_in)
+    FAIL  rtl          722 registers differ, 197 RTL registers without a partner
+    FAIL  electrical   926 pins over 320 ps of slew at SS (worst 657 ps), 1 over its capacitance limit
+    FAIL  slack        setup -189.3 ps at SS (1,302 endpoints), hold -112.6 ps at SS and -98.1 ps at FF (2,879 endpoints)
+
+The worst setup path is inside the hub (``u_cmd_merge.consumed[1]_reg`` to
+``u_issue_queue.entry[1688]_reg``); the worst hold paths are scan hops into
+``cmd_data`` registers, timed in both modes. That database had no repair
+after global route. Mutants were not run on it (they judge the RTL, which
+CI runs).
+
 Flat timing on the routed top
 -----------------------------
 

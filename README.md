@@ -143,11 +143,12 @@ ones:
   in the empty rows (1.18 GB database; a sign-off process holding it was
   stopped by the kernel's out-of-memory handler once, beside a slice
   route), setup -189.3 ps and hold -112.6 ps at its final stage. Its
-  sign-off ran in part: placement, grid, macros, power, bench, coverage,
-  design, size, structure, gatesim and crossings pass; the RTL comparison
-  failed (cause fixed in the RTL since) and equivalence failed on the
-  slices' scan inputs (held since, then passed). Routing, DRC, LVS, IR,
-  timing and constraint checks were not run on it to the end.
+  sign-off ran in part: placement, grid, macros, power, parasitics,
+  corners, bench, coverage, design, size, structure, gatesim and crossings
+  pass; slack (setup -189.3 ps, hold -112.6 ps) and electrical (926 slew
+  violators) fail; the RTL comparison failed (cause fixed in the RTL since)
+  and equivalence failed on the slices' scan inputs (held since, then
+  passed). DRC and LVS were not run on it.
 - Flat timing on that probe: the far station's outputs to S3, S4 and S5 take
   779 to 1,023 ps of the top's 705 ps share (setup -328.3 ps at SS), and
   flat hold inside the slices is up to 15 ps worse than each slice alone
