@@ -38,7 +38,8 @@ memory, which broke the RTL comparison. The top's fourth build (`make`,
 with M2 and M3 derated, design-rule repair after global route and the
 detailed route stopped after its first iteration) stopped in its clock-tree
 stage: the hold repair reached its buffer limit (RSZ-0060, 16,946 buffers,
--87.3 ps left), so the top has no routed database from `make`. What each
+-87.3 ps left), so the top has no routed database from `make`. The stage
+now reports that limit and goes on (commit `8aa8d6b`). What each
 run showed is in the run records, and every failure stands in
 `signoff/pending`.
 
