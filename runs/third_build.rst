@@ -217,7 +217,10 @@ The clock-tree stage now reports the hold repair's RSZ-0060 and goes on
 rather than the slice's stamp chain. The change to the shared stage reruns
 the slice from its clock tree; ``make all`` was started again from that
 commit and had not reached the top's detailed route when this record was
-written.
+written. The slice's rerun repeated its detailed route exactly (11,433
+violations after the first iteration, 0 after the seventh), and its four
+timing and abstract views came out byte for byte as before, so with the
+new stamp a later slice rerun of this kind leaves the top alone.
 
 A second whole run of the slice's sign-off, with the IR row removed, ended
 in SIGNOFF PASS (27 checks, the same figures, ``--record``).
