@@ -59,10 +59,15 @@ netlist, taken before the slice was built again. The first whole run
     FAIL  rtl          722 registers differ, 197 RTL registers without a partner
     FAIL  electrical   926 pins over 320 ps of slew at SS (worst 657 ps), 1 over its capacitance limit
     FAIL  slack        setup -189.3 ps at SS (1,302 endpoints), hold -112.6 ps at SS and -98.1 ps at FF (2,879 endpoints)
+    PASS  constrained, sdc, exceptions
+    FAIL  clocks       port skew 117.9 ps at SS against 58.8 ps (227 of 1,310 port registers); clock slew 166 ps at TT against 60 ps (98 pins)
 
 The worst setup path is inside the hub (``u_cmd_merge.consumed[1]_reg`` to
 ``u_issue_queue.entry[1688]_reg``); the worst hold paths are scan hops into
-``cmd_data`` registers, timed in both modes. That database had no repair
+``cmd_data`` registers, timed in both modes. The port registers furthest
+from the mean clock arrival are the hub's ``head_data`` registers behind
+their clock gates. Routing and IR drop had not ended when this record was
+written (three hours into the run). That database had no repair
 after global route. Mutants were not run on it (they judge the RTL, which
 CI runs).
 

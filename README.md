@@ -31,7 +31,8 @@ is -189.3 ps of setup and -112.6 ps of hold, and flat timing across both
 levels -328.3 ps (SS) and -98.1 ps of hold (FF), where the far end of the
 south leg takes more than the top's share of the period. Sign-off on that
 probe passed its placement, grid, macro, power, parasitics and corner
-checks, failed on slack and slew, and found two faults that are fixed
+checks and its constraint checks, failed on slack, slew and clock skew,
+and found two faults that are fixed
 since: the slices' scan inputs needed holding in the functional
 comparison, and synthesis had turned the hubs' credit counters into a
 memory, which broke the RTL comparison. The top's fourth build (`make`,
@@ -146,9 +147,10 @@ ones:
   stopped by the kernel's out-of-memory handler once, beside a slice
   route), setup -189.3 ps and hold -112.6 ps at its final stage. Its
   sign-off ran in part: placement, grid, macros, power, parasitics,
-  corners, bench, coverage, design, size, structure, gatesim and crossings
-  pass; slack (setup -189.3 ps, hold -112.6 ps) and electrical (926 slew
-  violators) fail; the RTL comparison failed (cause fixed in the RTL since)
+  corners, constrained, sdc, exceptions, bench, coverage, design, size,
+  structure, gatesim and crossings pass; slack (setup -189.3 ps, hold
+  -112.6 ps), electrical (926 slew violators) and clocks (port skew 117.9 ps
+  against 58.8 ps, clock slew 166 ps against 60 ps) fail; the RTL comparison failed (cause fixed in the RTL since)
   and equivalence failed on the slices' scan inputs (held since, then
   passed). DRC and LVS were not run on it.
 - Flat timing on that probe: the far station's outputs to S3, S4 and S5 take
