@@ -30,10 +30,10 @@ violations, mostly on M2 under the hub's densest cells). Final timing on it
 is -189.3 ps of setup and -112.6 ps of hold, and flat timing across both
 levels -328.3 ps (SS) and -98.1 ps of hold (FF), where the far end of the
 south leg takes more than the top's share of the period. Sign-off on that
-probe passed its placement, grid, macro, power, parasitics and corner
-checks and its constraint checks, failed on slack, slew and clock skew,
-and found two faults that are fixed
-since: the slices' scan inputs needed holding in the functional
+probe passed its placement, grid, macro, power, parasitics, corner and
+constraint checks, failed on slack, slew and clock skew, and found two
+faults that are fixed since: the slices' scan inputs needed holding in the
+functional
 comparison, and synthesis had turned the hubs' credit counters into a
 memory, which broke the RTL comparison. The top's fourth build (`make`,
 with M2 and M3 derated, design-rule repair after global route and the
