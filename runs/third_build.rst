@@ -229,3 +229,23 @@ new stamp a later slice rerun of this kind leaves the top alone.
 
 A second whole run of the slice's sign-off, with the IR row removed, ended
 in SIGNOFF PASS (27 checks, the same figures, ``--record``).
+
+Clock gates and their registers
+-------------------------------
+
+A probe on the fourth build's clock-tree database (the 45% hold-repair
+probe) measured, for each of the top's 79 clock gates with sinks, the
+distance from the gate to the centroid of the registers it clocks::
+
+    clock gate                              registers   gate to centroid   spread
+    u_hub_app.g_skid.u_head_icg              272          207.5 um           236.1 um
+    u_hub_app.u_steer_icg                    272          198.9 um           202.6 um
+    u_hub_ev.g_skid.u_head_icg                48          156.0 um           247.4 um
+    u_far_station.u_res_merge entry gates    129-131      119 to 121 um      122 to 123 um
+    u_far_station.u_loop_icg                  48           99.2 um           254.6 um
+    u_issue_queue entry gates (16)           131-132       48 to 57 um        89 to 98 um
+
+The hubs' skid and steering gates, whose registers set the port skew and
+the worst hold paths, sit far from registers that are themselves spread
+over 200 um or more. Placing each gate with its registers, or one gate for
+each cluster of them, is the clock-side fix that these figures point to.
