@@ -61,13 +61,17 @@ netlist, taken before the slice was built again. The first whole run
     FAIL  slack        setup -189.3 ps at SS (1,302 endpoints), hold -112.6 ps at SS and -98.1 ps at FF (2,879 endpoints)
     PASS  constrained, sdc, exceptions
     FAIL  clocks       port skew 117.9 ps at SS against 58.8 ps (227 of 1,310 port registers); clock slew 166 ps at TT against 60 ps (98 pins)
+    FAIL  ir           VSS 4.673% against 2.5% (32.7 mV at wire38254, 831.2 um, 145.8 um); VDD passes
 
 The worst setup path is inside the hub (``u_cmd_merge.consumed[1]_reg`` to
 ``u_issue_queue.entry[1688]_reg``); the worst hold paths are scan hops into
 ``cmd_data`` registers, timed in both modes. The port registers furthest
 from the mean clock arrival are the hub's ``head_data`` registers behind
-their clock gates. Routing and IR drop had not ended when this record was
-written (three hours into the run). That database had no repair
+their clock gates. The VSS bumps of the south leg stop at y 139.7 um
+(VDD at 164.7 um), 84 feed points against VDD's 102; whether that or the
+top's own strap pitch sets the VSS drop was not looked into. Routing had
+not ended when this record was written (three and a half hours into the
+run). That database had no repair
 after global route. Mutants were not run on it (they judge the RTL, which
 CI runs).
 

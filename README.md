@@ -31,7 +31,7 @@ is -189.3 ps of setup and -112.6 ps of hold, and flat timing across both
 levels -328.3 ps (SS) and -98.1 ps of hold (FF), where the far end of the
 south leg takes more than the top's share of the period. Sign-off on that
 probe passed its placement, grid, macro, power, parasitics, corner and
-constraint checks, failed on slack, slew and clock skew, and found two
+constraint checks, failed on slack, slew, clock skew and VSS drop, and found two
 faults that are fixed since: the slices' scan inputs needed holding in the
 functional
 comparison, and synthesis had turned the hubs' credit counters into a
@@ -65,7 +65,7 @@ levels*) unless another run is named.
 | SLVT share | at most 32% of cells | slice 7.7% after its ECO (third build), top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top not run to the end | `signoff` ir on the slice |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top probe VSS 4.673% (over its 2.5%), VDD within | `signoff` ir |
 | flat timing with parasitics | both levels | SS setup -328.3 ps, FF hold -98.1 ps; S3 to S5 over the top's 705 ps share | `scripts/flat_timing.sh` on the top probe and the slice's second build (`runs/flat_timing_SS.txt`, `runs/flat_timing_FF.txt`) |
 
 The SRAM macros have a typical view only, so every timing figure that
@@ -150,7 +150,8 @@ ones:
   corners, constrained, sdc, exceptions, bench, coverage, design, size,
   structure, gatesim and crossings pass; slack (setup -189.3 ps, hold
   -112.6 ps), electrical (926 slew violators) and clocks (port skew 117.9 ps
-  against 58.8 ps, clock slew 166 ps against 60 ps) fail; the RTL comparison failed (cause fixed in the RTL since)
+  against 58.8 ps, clock slew 166 ps against 60 ps) and IR drop (VSS
+  4.673% against 2.5%) fail; the RTL comparison failed (cause fixed in the RTL since)
   and equivalence failed on the slices' scan inputs (held since, then
   passed). DRC and LVS were not run on it.
 - Flat timing on that probe: the far station's outputs to S3, S4 and S5 take
