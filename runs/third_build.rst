@@ -231,6 +231,16 @@ violations after the first iteration, 0 after the seventh), and its four
 timing and abstract views came out byte for byte as before, so with the
 new stamp a later slice rerun of this kind leaves the top alone.
 
+In the restarted build the top's clock-tree stage reported the limit and
+went on (16,946 hold buffers; setup -98.2 ps, hold -87.6 ps, 164,468 um2).
+Its global route (eight threads, 38 minutes) left 2,606 of overflow (M6
+2,588, M7 12, M5 4, M3 2), and read -479.2 ps of setup and -343.4 ps of
+hold before its design-rule repair, against -282.3 ps and -92.4 ps in the
+probe of the same settings on the third build's tree. The cause of that
+hold figure was not looked into; it is the first thing to read in the
+next build. The design-rule repair was running when this record was
+written.
+
 A second whole run of the slice's sign-off, with the IR row removed, ended
 in SIGNOFF PASS (27 checks, the same figures, ``--record``).
 
