@@ -111,6 +111,7 @@ The project's own checks, for what `signoff` does not judge:
 | `scripts/flat_timing.sh` | flat timing of the top with every slice copy and each level's SPEF, at SS and FF |
 | `scripts/xcheck.sh` | four-state check in Icarus that no control output is unknown after reset |
 | `scripts/power_sources.tcl` | writes the top's bump array, `signoff/mle_top.sources.toml` |
+| `scripts/check_sources.sh` | that the committed bump array is the one `scripts/power_sources.tcl` writes from the top's final grid; fails on the array written from an older, smaller floorplan (see *Third build of both levels*, IR) |
 
 ## Documents
 
