@@ -412,3 +412,23 @@ route. A blank cell is a figure that the run did not reach.
      -
      - 162,450 um2, 28% at placement
      - *Third build of both levels*
+   * - fourth build, restarted (``make``; flow ``a433c24``: clock tree goes on at the buffer limit, no repair after global route)
+     - top
+     - final database, GDS and views; detailed route stopped after its first iteration; sign-off
+     - -404.9 (global route -479.2)
+     - -81,543.4
+     - -255.3 (global route -343.4)
+     - 2,606 (M6 2,588)
+     - 19,140 after the first iteration (80 minutes)
+     - 164,468 um2, 29%; 4,341,133 filler cells
+     - *Fourth build of the top*
+   * - clock-gate copies per 80 um cluster (probe on the fourth build's placement)
+     - top
+     - global route probe (no repair)
+     - -63.0 after the tree, -370.2 at global route
+     - -283.5 after the tree
+     - -52.4 after the tree, -77.8 at global route
+     - 2,837
+     -
+     - 164,637 um2 after the tree
+     - *Fourth build of the top*
