@@ -49,6 +49,11 @@ set place_density 0.45
 # (144 um from the core's edge).
 set dpl_max_displacement {200 160}
 
+# CLOCK GATES
+# A clock gate's registers are cut into clusters of at most this
+# half-perimeter in um, each with a copy of the gate (flow/mle_top_clock.tcl).
+set clock_gate_cluster_span 80.0
+
 # SCAN
 # Chains 0 to 3 run on clk, each through two slices, and chain 4 on ring_clk
 # through all eight.

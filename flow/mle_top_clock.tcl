@@ -80,6 +80,113 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
+# CLOCK GATE CLONES
+# Synthesis gives each enable one clock gate, however far apart its
+# registers lie, and placement leaves the gate somewhere between them. On
+# the fourth build 47 of the 79 gates had registers spread over more than
+# 100 um (half-perimeter), up to 432 um, and the worst hold paths ran into
+# such a gate's registers: the far station's loop gate sat in the hub's
+# region, 99 um from its registers' centroid, and its tree reached them 166
+# ps after the registers that feed them. Each gate's registers are cut into
+# clusters, first by clock region, then in halves across the longer side
+# until a cluster's half-perimeter is at most clock_gate_cluster_span; the
+# gate drives the first cluster from its centroid, and a copy of the gate,
+# with the same clock, enable and test enable, drives each other one from
+# its centroid. The function is unchanged: every copy computes the same
+# gated clock.
+proc sink_clusters {items limit} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $limit} {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 $half-1] $limit] [sink_clusters [lrange $sorted $half end] $limit]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
+
+set gate_limit [expr {int($clock_gate_cluster_span * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach inst $gates {
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  set spans {}
+  if {[dict exists $clock_regions $clock]} {
+    set spans [slice_spans $block [dict get $clock_regions $clock]]
+  }
+  set by_region [dict create]
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set region all
+    if {[llength $spans]} {
+      set region [region_of $spans $x]
+    }
+    dict lappend by_region $region [list $iterm $x $y]
+  }
+  set clusters {}
+  dict for {region items} $by_region {
+    lappend clusters {*}[sink_clusters $items $gate_limit]
+  }
+  set index 0
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$gate findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "[$gclk getName]_copy$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach item $cluster {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], copies added: $copies"
+
 set master [$db findMaster $clock_region_driver]
 if {$master eq "NULL"} {
   error "no cell $clock_region_driver"

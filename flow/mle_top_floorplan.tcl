@@ -81,10 +81,16 @@ foreach {index x y orientation} $slice_places {
 
 # KEEP-OUTS
 # A keep-out rings each slice, so that the channels keep their repeaters
-# clear of the slice pins.
+# clear of the slice pins. Above and below a slice it reaches one row
+# further than the grid's halo: the row next to the halo has its outer rail
+# on the halo's edge, where the grid drops no via, so that rail is fed only
+# from the channels. On the third build's routed probe a long-wire buffer in
+# that row over S4 read 31.3 mV on VSS (4.47%, with the bump pads), all 852
+# nodes over 10 mV in that one row.
+set row_height 0.27
 foreach name $slice_instances {
   set box [[$block findInst $name] getBBox]
-  create_blockage -region [list [expr {[$box xMin] / 1000.0 - $macro_halo}] [expr {[$box yMin] / 1000.0 - $macro_halo}] [expr {[$box xMax] / 1000.0 + $macro_halo}] [expr {[$box yMax] / 1000.0 + $macro_halo}]]
+  create_blockage -region [list [expr {[$box xMin] / 1000.0 - $macro_halo}] [expr {[$box yMin] / 1000.0 - $macro_halo - $row_height}] [expr {[$box xMax] / 1000.0 + $macro_halo}] [expr {[$box yMax] / 1000.0 + $macro_halo + $row_height}]]
 }
 
 # The channels between the south slices are closed to cells from the core's
@@ -167,7 +173,7 @@ if {$placed != [llength [$block getBTerms]]} {
 }
 
 # TAPS
-tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}]
 
 # The closed channels lose their rows, and the end caps on them, so that no
 # fixed cell stands inside a placement blockage.
