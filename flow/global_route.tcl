@@ -49,11 +49,6 @@ foreach repair $repairs {
   }
 }
 if {[llength $repairs] > 0} {
-  # The route is opened for incremental update before the first repair. A
-  # repair outside it re-runs the router's overflow check over the whole die
-  # for each net it mends (on the top's fourth build, 45 minutes without an
-  # end; with the route opened first, 14 minutes in a probe).
-  global_route -start_incremental
   if {"design" in $repairs} {
     repair_design -slew_margin 10 -cap_margin 10
   }
@@ -65,6 +60,7 @@ if {[llength $repairs] > 0} {
     repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
     set_case_analysis 0 [get_ports scan_en]
   }
+  global_route -start_incremental
   legalize
   global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/6_congestion_repair.rpt
 }

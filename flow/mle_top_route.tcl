@@ -21,13 +21,16 @@ set route_adjustment 0.25
 set route_layer_adjustments {M2 0.6 M3 0.45 M7 0.0}
 set route_congestion_iterations 20
 
-# The repair after global route times each move on an incremental global
-# route, and on the top the first setup pass over 480 endpoints ran 45
-# minutes without finishing. The top repairs design rules only there (14
-# minutes in a probe on the third build's global route, 395 buffers and 332
-# resized cells for 846 slew violators); the setup misses that the route
-# adds stay in its final timing.
-set global_route_repairs {design}
+# No repair runs after the top's global route in this pass. Each net that
+# repair_design mends re-runs the global router's overflow check over the
+# whole die (a stack taken 45 minutes into the fourth build's repair stood
+# in FastRouteCore::check2DEdgesUsage under updateDirtyRoutes), and that
+# repair had not ended after 45 minutes; a probe that opened an incremental
+# global route first took 14 minutes. The stage repairs before opening its
+# incremental route, and changing that is a change to both levels' stage,
+# left to the next build. The slew misses that the route adds stand in the
+# top's final timing.
+set global_route_repairs {}
 
 # In this pass the detailed route stops after its first iteration (73
 # minutes on the third build's global route; a later iteration took about
