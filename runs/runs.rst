@@ -432,3 +432,13 @@ route. A blank cell is a figure that the run did not reach.
      -
      - 164,637 um2 after the tree
      - *Fourth build of the top*
+   * - fifth build (``make``; flow ``fbe85bc``: clock-gate copies, keep-out one row beyond the halo), from synthesis on a new machine
+     - top
+     - clock tree; global route running when recorded
+     - -63.8 after the tree (+23.3 at placement)
+     - -2,420.1 after the tree
+     - -100.4 after 15,706 hold buffers
+     -
+     -
+     - 165,178 um2, 29% after the tree
+     - *Fifth build of both levels*

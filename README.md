@@ -11,7 +11,7 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 
 ![mle_slice, routed](runs/mle_slice_final.png)
 
-![mle_top, first routed probe](runs/mle_top_probe_route.png)
+![mle_top, fourth build, routed by make](runs/mle_top_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`; the one change since, with its reason, is listed under *RTL
@@ -24,35 +24,33 @@ static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%. **`signoff`
 passes on the slice (SIGNOFF PASS, 27 checks)**, with +13.6 ps of setup and
 +3.2 ps of hold; `signoff/pending` has no slice row left.
 
-The top has been routed once, as a probe: the third build's global route
-with the detailed route stopped after its first iteration (22,760
-violations, mostly on M2 under the hub's densest cells). Final timing on it
-is -189.3 ps of setup and -112.6 ps of hold, and flat timing across both
-levels -328.3 ps (SS) and -98.1 ps of hold (FF), where the far end of the
-south leg takes more than the top's share of the period. Sign-off on that
-probe passed its placement, grid, macro, power, parasitics, corner and
-constraint checks, failed on slack, slew, clock skew and VSS drop, and found two
-faults that are fixed since: the slices' scan inputs needed holding in the
-functional
-comparison, and synthesis had turned the hubs' credit counters into a
-memory, which broke the RTL comparison. The top's fourth build (`make`,
-with M2 and M3 derated, design-rule repair after global route and the
-detailed route stopped after its first iteration) stopped in its clock-tree
-stage: the hold repair reached its buffer limit (RSZ-0060, 16,946 buffers,
--87.3 ps left), so the top has no routed database from `make`. The stage
-now reports that limit and goes on (commit `8aa8d6b`). What each
-run showed is in the run records, and every failure stands in
-`signoff/pending`.
+The top's fourth build (run record *Fourth build of the top*) is the first
+routed by `make`, with the detailed route stopped after its first iteration
+and no repair after global route: 19,140 routing violations, setup -404.9 ps
+(TNS -81,543.4 ps) and hold -255.3 ps in its final stage with extracted
+parasitics, and 2,111 pins over their slew limit. The worst hold paths and the
+worst slew (709 ps) lie behind clock gates that drive registers spread over
+hundreds of microns, such as the far station's app gate. In a probe, copies
+of the gates per register cluster cut the hold before repair at global
+route from -343.4 ps to -77.8 ps. Its views were written, and a sign-off run on it passed the checks
+that judge the netlist and the placement, but that run's report was lost
+with the machine before it was recorded. The flow has changed since, and
+the top has no final database from the present flow, whose build (the
+fifth) started from synthesis on a new machine (run record *Fifth build of
+both levels*): the top's clock gates are copied per cluster of their registers,
+and the keep-out around each slice reaches one row beyond its halo, so that
+the VSS rail above a slice gets its vias. What each run showed is in the
+run records, and every failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Slice figures are from its third build, top figures from the routed probe
-of the third build's route (both in run record *Third build of both
-levels*) unless another run is named.
+Slice figures are from its third build (run record *Third build of both
+levels*), top figures from its fourth build (run record *Fourth build of
+the top*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top probe routed and extracted: -189.3 ps setup, -112.6 ps hold (no repair after global route) | `signoff` slack on the slice; final-stage report of the top probe |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -404.9 ps setup, -255.3 ps hold (no repair after global route) | `signoff` slack on the slice; the top's final-stage report |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -65,7 +63,7 @@ levels*) unless another run is named.
 | SLVT share | at most 32% of cells | slice 7.7% after its ECO (third build), top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top probe VSS 4.673% (over its 2.5%), VDD within | `signoff` ir |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top VDD 0.99% and VSS 4.47% (over its 2.5%), on the third build's routed probe with the present bump array | `signoff` ir (`--only ir` on the probe) |
 | flat timing with parasitics | both levels | SS setup -328.3 ps, FF hold -98.1 ps; S3 to S5 over the top's 705 ps share | `scripts/flat_timing.sh` on the top probe and the slice's second build (`runs/flat_timing_SS.txt`, `runs/flat_timing_FF.txt`) |
 
 The SRAM macros have a typical view only, so every timing figure that
@@ -133,36 +131,37 @@ In `runs/`, the table *Runs* and a record of each deciding run.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones:
 
-- The top has no routed database from `make`. Its fourth build stopped in
-  the clock-tree stage, where the hold repair reached its limit of 30% of
-  the instances (RSZ-0060, 16,946 buffers, -87.3 ps left; the third build
-  stopped short of the limit at 13,266 buffers and -79.2 ps). The worst
-  hold paths run from input ports, whose minimum delay counts from the mean
-  clock arrival, into the hubs' skid registers behind their clock gates,
-  whose clock arrives about 100 ps after the mean. The clock-tree stage
-  needs those branches balanced, or the repair's limit and its failure
-  handled, and the change reruns both levels.
-- The only routed top is a probe (the third build's route, first detailed
-  route iteration only): 22,760 routing violations, 4,337,691 filler cells
-  in the empty rows (1.18 GB database; a sign-off process holding it was
-  stopped by the kernel's out-of-memory handler once, beside a slice
-  route), setup -189.3 ps and hold -112.6 ps at its final stage. Its
-  sign-off ran in part: placement, grid, macros, power, parasitics,
-  corners, constrained, sdc, exceptions, bench, coverage, design, size,
-  structure, gatesim and crossings pass; slack (setup -189.3 ps, hold
-  -112.6 ps), electrical (926 slew violators) and clocks (port skew 117.9 ps
-  against 58.8 ps, clock slew 166 ps against 60 ps) and IR drop (VSS
-  4.673% against 2.5%) fail; the RTL comparison failed (cause fixed in the RTL since)
-  and equivalence failed on the slices' scan inputs (held since, then
-  passed). DRC and LVS were not run on it.
-- Flat timing on that probe: the far station's outputs to S3, S4 and S5 take
+- The top is not signed off. Its fourth build (flow `a433c24`) reached a
+  final database and GDS with the detailed route stopped after its first
+  iteration (19,140 violations, shorts among them), setup -404.9 ps, hold
+  -255.3 ps and 2,111 slew violators (worst 709 ps against 320 ps), and
+  4,341,133 filler cells in the empty rows (1.19 GB database, 493 MB GDS).
+  DRC and LVS did not run on it. The sign-off run on it was lost with the
+  machine before its slow checks ended, so only the checks that had passed
+  by then are known (structure, equivalence, RTL comparison, crossings,
+  gate-level simulation, placement and antenna), and none is recorded.
+- The top has no repair after global route. `repair_design` re-ran the
+  router's overflow check over the whole die for each mended net (no
+  progress after 45 minutes), and with the incremental route opened first
+  it legalized the whole die for each buffer (stopped after 55 minutes).
+- The top's clock tree leaves hold misses. In the fourth build its hold
+  repair reached its limit of 30% of the instances (16,946 buffers, -87.6
+  ps left); in the fifth, with clock-gate copies, it stopped short of the
+  limit at 15,706 buffers with -100.4 ps left and setup -63.8 ps. The tree's latency spans 600 to 1,179
+  ps at SS, and up to eleven delay buffers in a chain balance the far
+  region against the slices' clock pins. The tree's depth is open.
+- The top's VSS drop was 4.47% against 2.5% on the third build's probe with
+  the present bump array, in the first row above S4's halo, whose VSS rail
+  got no via from the straps. The keep-out one row beyond the halo in the
+  present flow has not been measured.
+- Flat timing on the third build's routed probe: the far station's outputs to S3, S4 and S5 take
   779 to 1,023 ps of the top's 705 ps share (setup -328.3 ps at SS), and
   flat hold inside the slices is up to 15 ps worse than each slice alone
   (-12.9 ps at FF). The split of the period at those slices, or a register
   stage in the spine, is open (*Slice port budgets*).
-- A slice pin has no transition limit in the slice's timing view, so the
-  repair after global route leaves 2 ns slews at S5's inputs; a probe with
-  a limit on the whole design had not progressed after 64 minutes.
+- The slice's timing views now carry the kit's default transition limit
+  (320 ps), so that the top's repairs see the slice's input pins, where the
+  third build left 2 ns slews at S5. The top has not been built on them.
 - The detailed route of the top stops after its first iteration in this
   pass (`detail_route_end_iteration`), a time limit that a closure build
   must remove.
