@@ -183,10 +183,12 @@ ones:
   probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
 - Mutation testing passes at both levels (slice 26 of 30 and 18 of 20 in
-  control logic, top 27 of 30 and 17 of 20). The survivors change only
-  orders that the interface note leaves free, scan-mode pins, or the
-  core-reset handshake of the ring node inside the window that the note
-  allows.
+  control logic, top 27 of 30 and 17 of 20). Each survivor still needs a better test.
+  The slice's CI run on commit `fbe85bc` lists `u_desc.accept_write` stuck
+  at 1 in the logic of `u_desc.last_valid` and two mutants of the ring
+  node's core-reset handshake. Whether a legal stimulus tells each apart
+  has not been worked out in full, and a directed top test for counter sets
+  around a two-trigger list is written but not yet run in sign-off.
 - Four default arms of state cases and one ring-node branch at the top are
   not covered and have no exclusion, since an exclusion by line text would
   also hide covered lines.
