@@ -187,8 +187,7 @@ ones:
   The slice's CI run on commit `fbe85bc` lists `u_desc.accept_write` stuck
   at 1 in the logic of `u_desc.last_valid` and two mutants of the ring
   node's core-reset handshake. Whether a legal stimulus tells each apart
-  has not been worked out in full, and a directed top test for counter sets
-  around a two-trigger list is written but not yet run in sign-off.
+  has not been worked out in full.
 - Four default arms of state cases and one ring-node branch at the top are
   not covered and have no exclusion, since an exclusion by line text would
   also hide covered lines.
