@@ -43,8 +43,9 @@ balancing. The tree's skew report gives 435.9 ps of setup skew from
 ``slice_ev_valid[5]_reg`` (1,182.6 ps) to ``u_slice5/clk`` (708.3 ps). The
 area after the tree is 165,178 um2 (29%).
 
-The global route had reached its fourteenth extra iteration when this
-record was written (about 45 minutes in). The detailed route, the final
+The global route ended at about 17:30 with setup -1,182.2 ps and hold
+-231.0 ps before any repair, far worse in setup than the fourth build's
+-479.2 ps. The paths behind that figure were not read in this session. The detailed route, the final
 stage, the sign-off run and the IR drop with the new keep-out were not
 reached in this session, so the top has no final database from the present
 flow.
