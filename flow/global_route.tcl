@@ -65,22 +65,80 @@ foreach repair $repairs {
 # whole die for every net that a repair mends, which at the top did not end
 # in 45 minutes.
 set incremental_first [expr {[info exists global_route_incremental_repair] && $global_route_incremental_repair}]
+# A level may instead repair on the global route's parasitics read back as
+# SPEF (global_route_repair_spef). The nets that a repair changes are then
+# estimated from placement until the incremental route, opened before the
+# repairs, routes them all once at its end. On the seventh build's global
+# route of the top this repaired 2,854 slew violations in 75 seconds.
+set repair_spef [expr {[info exists global_route_repair_spef] && $global_route_repair_spef}]
 if {[llength $repairs] > 0} {
-  if {$incremental_first} {
+  if {$repair_spef} {
+    set spef_stem $out_dir/6_1_global_repair
+    foreach old [glob -nocomplain $spef_stem*.spef] {
+      file delete $old
+    }
+    estimate_parasitics -global_routing -spef_file $spef_stem.spef
+    estimate_parasitics -placement
+    foreach corner $corners {
+      if {[llength $corners] > 1} {
+        set corner_name [string tolower $corner]
+        set spef_file ${spef_stem}_$corner_name.spef
+        set corner_option [list -corner $corner_name]
+      } else {
+        set spef_file $spef_stem.spef
+        set corner_option {}
+      }
+      if {![file exists $spef_file]} {
+        error "global_route_repair_spef: no parasitics written for corner $corner ($spef_file)"
+      }
+      read_spef {*}$corner_option $spef_file
+      file delete $spef_file
+    }
+  }
+  # In the SPEF mode the clock nets lose their non-default rules before the
+  # incremental route: a gate copy's clock net that the legalizer's moves
+  # left to route again stopped the route with GRT-0183 (heap underflow in
+  # 3D maze routing) in a probe on the seventh build's global route.
+  if {$repair_spef} {
+    set ndr_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+      }
+    }
+    puts "non-default rules taken off $ndr_nets nets"
+  }
+  if {$incremental_first || $repair_spef} {
     global_route -start_incremental
   }
+  # In the SPEF mode the scan enable is freed for the design repair too, as
+  # after placement, since the global route lengthens its nets as well.
   if {"design" in $repairs} {
+    if {$repair_spef} {
+      unset_case_analysis [get_ports scan_en]
+    }
     repair_design -slew_margin 10 -cap_margin 10
+    if {$repair_spef} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
   }
+  # In the SPEF mode no buffer is removed: removing one destroys a net, which
+  # the incremental route did not know (grt::GlobalRouter::removeNet crashed
+  # with signal 11 in a probe on the seventh build's global route).
   if {"setup" in $repairs} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
+    set setup_options {}
+    if {$repair_spef} {
+      lappend setup_options -skip_buffer_removal
+    }
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75 {*}$setup_options
   }
   if {"hold" in $repairs} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 30
     set_case_analysis 0 [get_ports scan_en]
   }
-  if {!$incremental_first} {
+  if {!($incremental_first || $repair_spef)} {
     global_route -start_incremental
   }
   legalize

@@ -27,16 +27,17 @@ set route_congestion_iterations 20
 # and its hold from -177.4 to -52.1 ps.
 set route_resistance_aware 1
 
-# No repair runs after the top's global route in this pass. Each net that
-# repair_design mends re-runs the global router's overflow check over the
-# whole die (a stack taken 45 minutes into the fourth build's repair stood
-# in FastRouteCore::check2DEdgesUsage under updateDirtyRoutes), and that
-# repair had not ended after 45 minutes; a probe that opened an incremental
-# global route first took 14 minutes. The stage repairs before opening its
-# incremental route, and changing that is a change to both levels' stage,
-# left to the next build. The slew misses that the route adds stand in the
-# top's final timing.
-set global_route_repairs {}
+# The top repairs after its global route on the route's parasitics read
+# back as SPEF (global_route_repair_spef). With the route's own parasitics,
+# each net that repair_design mended re-ran the global router's overflow
+# check over the whole die (a stack taken 45 minutes into the fourth build's
+# repair stood in FastRouteCore::check2DEdgesUsage under updateDirtyRoutes),
+# and that repair had not ended after 45 minutes. Read back as SPEF, a probe
+# on the seventh build's global route repaired 2,854 slew violations with
+# 1,943 buffers in 75 seconds, and setup went from -772.4 to -563.7 ps before
+# the incremental route.
+set global_route_repairs {design setup hold}
+set global_route_repair_spef 1
 
 # In this pass the detailed route stops after its first iteration (73
 # minutes on the third build's global route; a later iteration took about
