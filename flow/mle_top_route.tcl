@@ -27,17 +27,22 @@ set route_congestion_iterations 20
 # and its hold from -177.4 to -52.1 ps.
 set route_resistance_aware 1
 
-# The top repairs after its global route on the route's parasitics read
-# back as SPEF (global_route_repair_spef). With the route's own parasitics,
-# each net that repair_design mended re-ran the global router's overflow
-# check over the whole die (a stack taken 45 minutes into the fourth build's
-# repair stood in FastRouteCore::check2DEdgesUsage under updateDirtyRoutes),
-# and that repair had not ended after 45 minutes. Read back as SPEF, a probe
-# on the seventh build's global route repaired 2,854 slew violations with
-# 1,943 buffers in 75 seconds, and setup went from -772.4 to -563.7 ps before
-# the incremental route.
-set global_route_repairs {design setup hold}
-set global_route_repair_spef 1
+# No repair runs after the top's global route in this build. With the
+# route's own parasitics, each net that repair_design mended re-ran the global
+# router's overflow check over the whole die (a stack taken 45 minutes into
+# the fourth build's repair stood in FastRouteCore::check2DEdgesUsage under
+# updateDirtyRoutes), and that repair had not ended after 45 minutes. With the
+# route's parasitics read back as SPEF (global_route_repair_spef), probes on
+# the seventh build's global route repaired 2,854 slew violations with 1,943
+# buffers in 75 seconds, and setup and hold repair took setup from -772.4 to
+# -73.4 ps and hold from -131.2 to +10.0 ps before the incremental route.
+# But the incremental route then stopped each time with GRT-0183 (heap
+# underflow in 3D maze routing), on a clock net and, with the clock nets'
+# non-default rules taken off, on a repair buffer's net at the hub's north
+# edge under S6: the installed OpenROAD aborts when a net cannot reach its
+# target inside the incremental route's region, a fault that its developers
+# have since fixed. A full global route after the repairs is the next step.
+set global_route_repairs {}
 
 # In this pass the detailed route stops after its first iteration (73
 # minutes on the third build's global route; a later iteration took about
