@@ -532,3 +532,43 @@ route. A blank cell is a figure that the run did not reach.
      - 22,421
      - 164,889 um2, 29% after the tree
      - *Seventh build of both levels*
+   * - eighth build (``make``; flow ``7b435f0``), slice from synthesis
+     - slice
+     - final database, views
+     - +15.1 after the ECO
+     - 0
+     - +3.2
+     -
+     - 0
+     - views byte for byte as in the seventh build
+     - *Eighth build of both levels*
+   * - probe: SPEF repair on the seventh build's global route (design, setup, hold), before any new route
+     - top
+     - global route, repaired, not routed again
+     - -73.1 (mixed parasitics)
+     - -7,132.0 (after setup repair)
+     - +10.0 after 3,303 hold buffers
+     -
+     -
+     -
+     - *Eighth build of both levels*
+   * - probe: as above, then a full global route (incremental route stopped with GRT-0183), four threads
+     - top
+     - global route, repaired and routed again
+     - -805.3
+     - -432,493.5
+     - -92.4
+     -
+     -
+     -
+     - *Eighth build of both levels*
+   * - eighth build (flow ``34112bd``: reset tree kept apart, resistance-aware global route, new mesh)
+     - top
+     - final database and GDS; detailed route stopped after its first iteration
+     - -584.6 (global route -616.4, clock tree -14.6)
+     - -129,113.7
+     - -179.3
+     - 917
+     - 23,500
+     - 165,024 um2, 29% after the tree
+     - *Eighth build of both levels*

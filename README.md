@@ -11,7 +11,7 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 
 ![mle_slice, routed](runs/mle_slice_final.png)
 
-![mle_top, seventh build, routed by make](runs/mle_top_final.png)
+![mle_top, seventh build, routed by make (the eighth build has no picture yet)](runs/mle_top_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`; the one change since, with its reason, is listed under *RTL
@@ -26,30 +26,29 @@ passes on the slice (SIGNOFF PASS, 27 checks)**, with +13.6 ps of setup and
 built again from synthesis in the sixth build with the same figures, and a
 whole sign-off run on it passed again.
 
-The top's latest build, the seventh (run record *Seventh build of both
+The top's latest build, the eighth (run record *Eighth build of both
 levels*), reached a final database and GDS by `make` on the flow of commit
-`58c3321`, which places the top at a target density of 0.30. The detailed
-route stopped after its first iteration (22,421 violations), and no repair
-follows the global route. Its final stage, with extracted parasitics, gives
-setup -597.5 ps (TNS -334,543.0 ps), hold -102.1 ps and 4,554 pins over
-their slew or capacitance limit (sixth build -914.3 ps, -314.5 ps and
-6,065). The worst setup paths start at one reset register, into which
-synthesis had merged the reset tree's copies, and long nets lose time on M2
-and M3. The flow has changed since (commit `7b435f0`). Synthesis keeps the
-reset tree's registers apart, the global route assigns layers by
-resistance, the clock stage repairs the gate copies' test enables, and the
-top's M8 and M9 mesh is denser. Each change was probed, but none is in the
-seventh build. Every failure stands in `signoff/pending`.
+`34112bd`. Synthesis keeps the reset tree's registers apart, the global
+route assigns layers by resistance, the clock stage repairs the gate
+copies' test enables, and the top's M8 and M9 mesh is 12.5 um apart. The
+detailed route stopped after its first iteration (23,500 violations), and
+no repair follows the global route. Its final stage, with extracted
+parasitics, gives setup -584.6 ps (TNS -129,113.7 ps), hold -179.3 ps and
+4,014 pins over their slew or capacitance limit (seventh build -597.5 ps,
+TNS -334,543.0 ps, -102.1 ps and 4,554). The worst setup paths now run from
+the near station's merges through long, unrepaired select nets. No sign-off
+run has been made on this database, and the layout picture above is still
+the seventh build's. Every failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
 Slice figures are from its third build (run record *Third build of both
-levels*) and top figures from its seventh (run record *Seventh build of
+levels*) and top figures from its eighth (run record *Eighth build of
 both levels*), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -597.5 ps setup, -102.1 ps hold in the seventh build (sixth -914.3 ps and -314.5 ps), no repair after global route | `signoff` slack on the slice; the top's final-stage report (run record *Seventh build of both levels*) |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -584.6 ps setup, -179.3 ps hold in the eighth build (seventh -597.5 ps and -102.1 ps), no repair after global route | `signoff` slack on the slice; the top's final-stage report (run record *Eighth build of both levels*) |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -57,7 +56,7 @@ both levels*), unless another run is named.
 | event to fired command | at most 13 cycles | 12 | bench `test=latency` |
 | coverage | 90% of lines and branches | slice 98.85% and 98.86%, top 99.17% and 98.95% | `signoff --only coverage` |
 | slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
-| top cells | about 15,000 (limits file: 30,000) | 30,286 cells at synthesis (fourth to seventh builds), above the 30,000, and 30,566 in a trial synthesis with the reset tree kept apart (`7b435f0`); the size check (at most 1.5 times that figure) passes on the probe's 30,298 | `signoff` size check on the top |
+| top cells | about 15,000 (limits file: 30,000) | 30,566 cells at synthesis in the eighth build, with the reset tree kept apart (`7b435f0`), above the 30,000 (30,286 in the fourth to seventh builds); the size check (at most 1.5 times that figure) passes on the probe's 30,298 | `signoff` size check on the top |
 | slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 7.7% after its ECO (third build), top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
@@ -132,27 +131,32 @@ for them.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones:
 
-- The top is not signed off. Its seventh build (flow `58c3321`) reached a
+- The top is not signed off. Its eighth build (flow `34112bd`) reached a
   final database and GDS with the detailed route stopped after its first
-  iteration (22,421 violations, shorts among them), setup -597.5 ps, hold
-  -102.1 ps and 4,554 slew or capacitance violators, and 4,314,007 filler
-  cells in the empty rows. No whole sign-off run has been made on the top.
-  The flow has changed since (`7b435f0`), so the next build starts both
-  levels from synthesis.
-- The worst setup paths start at `u_far_station.rst_n_reg`, the one
-  register into which synthesis merged the reset tree's copies. The flow
-  now keeps them apart (`synth_keep_cells`), which a trial synthesis showed
-  for 21 of the 24 registers. The RTL and equivalence comparisons have not
-  run on that netlist.
+  iteration (23,500 violations, shorts among them), setup -584.6 ps, hold
+  -179.3 ps and 4,014 slew or capacitance violators. No whole sign-off run
+  has been made on the top, on this build or an earlier one.
+- Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`),
+  and no reset path is among the worst any more. Three are still merged:
+  the two stations' registers (`u_far_station.rst_n_reg`) and the west
+  leg's eighth slice bits. The RTL and equivalence comparisons have not run
+  on this netlist.
 - Long nets at the top are routed largely on M2 and M3 (46 and 36 ohm/um),
   so the global route reads some 800 ps worse than the tree stage. The
   flow now assigns layers by resistance at the top, which took a probe from
   -827.6 to -695.7 ps. Spreading the stations (density 0.30) did not change
   the detours.
-- The top has no repair after global route. `repair_design` re-ran the
-  router's overflow check over the whole die for each mended net (no
-  progress after 45 minutes), and with the incremental route opened first
-  it legalized the whole die for each buffer (stopped after 55 minutes).
+- The top has no repair after global route, and its worst paths are the
+  select nets of the near station's merges (22 to 40 loads a buffer, up to
+  352 ps of wire delay at the global route). With the route's own
+  parasitics, `repair_design` re-ran the router's overflow check over the
+  whole die for each mended net (no progress after 45 minutes). With the
+  parasitics read back as SPEF (`global_route_repair_spef`, `475fbd0`) the
+  repairs took 75 s to 15 min on the seventh build's global route and
+  brought setup to -73.1 ps before any new route, but the installed
+  router's incremental pass then stopped with GRT-0183 (heap underflow in
+  3D maze routing), and a full global route after the repairs undid the
+  gain (-805.3 ps). The option stays in the flow, unused at the top.
 - The top's clock tree is deep. In the seventh build the tree stage met
   hold (+2.7 ps after 12,937 hold buffers, with the grouped scan order and
   density 0.30), but the final stage has -102.1 ps on a scan hop and 577.1
@@ -164,8 +168,8 @@ ones:
   pad covered a VSS M8 strap. The flow now builds an M8 and M9 mesh every
   12.5 um, which OpenROAD's own grid analysis (not the sign-off check) reads
   at 1.78% and 2.11%, and `signoff/mle_top.sources.toml` is the new grid's.
-  Until the top is rebuilt, `scripts/check_sources.sh` fails against the
-  seventh build's final database, as it must. The old mesh's rails were
+  `scripts/check_sources.sh` has not been run on the eighth build's final
+  database, which has the new grid, and sign-off's ir has not run on it. The old mesh's rails were
   0.4 um apart, under the technology's 1.0 um for wide metal; sign-off DRC
   has not run on the top.
 - Flat timing on the third build's routed probe: the far station's outputs to S3, S4 and S5 take
@@ -180,9 +184,6 @@ ones:
 - The detailed route of the top stops after its first iteration in this
   pass (`detail_route_end_iteration`), a time limit that a closure build
   must remove.
-- Synthesis merges the reset tree's duplicate registers, so one register
-  drives the resets of all stations and slices; the RTL comparison accepts
-  it, and it was left as it is.
 - In the slice, neighbouring flip-flops of a chain often sit on different
   gated branches, and its clock-tree stage adds 7,629 hold buffers (second
   build). The grouped scan order is used at the top only, since the slice
