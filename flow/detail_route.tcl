@@ -1,6 +1,12 @@
 source flow/setup.tcl
 source flow/${design}_route.tcl
-read_db $out_dir/6_1_global.odb
+# A level may route from another stage's database than the global route's
+# (ROUTE_INPUT, in the level's folder).
+set route_input 6_1_global.odb
+if {[info exists ::env(ROUTE_INPUT)]} {
+  set route_input $::env(ROUTE_INPUT)
+}
+read_db $out_dir/$route_input
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
