@@ -109,6 +109,48 @@ The worst setup path runs from the near station's result merge
 The worst hold path runs from ``u_slice3`` into the far station's command
 merge (``u_far_station.u_cmd_merge.entry[852]_reg``); it was not read
 further. The GDS is 506.5 MB. No layout picture was made of this database,
-so ``runs/mle_top_final.png`` is still the seventh build's, and no sign-off
-run was made on it: the final stage ended at 11:53, too late in the session.
+so ``runs/mle_top_final.png`` is still the seventh build's. The final stage
+ended at 11:53, too late in that session for a sign-off run; the one made
+later on a copy of these databases is below.
 
+Sign-off run on the eighth build's top (unfinished)
+---------------------------------------------------
+
+A whole ``signoff run signoff/mle_top.toml --record -j 4`` was started on a
+copy of the eighth build's databases, after a whole slice run on the
+slice's eighth build, which passed again (SIGNOFF PASS, 27 checks, the
+same 13 figures in ``runs/signoff.csv``). The top run was stopped after 2 h
+16 min, unfinished, for two reasons: its DRC had drawn 135 of 1,175
+windows in 88 minutes, about 13 hours in all at that pace, and the run's
+own process had grown to 35 GB, so that the ninth build's detailed route
+beside it was killed by the kernel for want of memory at 10% of its first
+iteration. No report was written and nothing was recorded in
+``runs/signoff.csv``. The checks that had ended, from the run's console::
+
+    check        verdict   figures
+    lock, size, design, structure, coverage, bench, mutants,
+    grid, macros, placement       pass
+    equiv        pass      6 of 6 (with scan_en and the slices' scan inputs at 0)
+    rtl          pass      6 of 6 on the netlist that keeps the reset tree apart
+    gatesim      pass      24 of 24
+    antenna      pass      the kit has no antenna rules
+    parasitics   pass      3 of 3
+    corners      pass      11 of 11
+    power        pass      4 of 4 (each slice counted with 36.4 mW)
+    slack        fail      setup SS -584.6 ps (1,087 of 29,113 endpoints, 123.4 ns in all),
+                           TT -238.4 ps, FF -34.7 ps, from
+                           u_near_station.u_res_merge.read_side[0]_reg to near_res_data[51]_reg;
+                           hold FF -179.3 ps and SS -103.2 ps (887 and 495 endpoints), the
+                           worst a scan hop slice_ring_rst_n[3]_reg to slice_ring_rst_n[4]_reg
+                           at FF and u_slice3/cmd_data[66] into the far station's command
+                           merge at SS
+    electrical   fail      slew at SS 3,987 pins (worst 1.001 ns against 0.32 ns at _31848_/A),
+                           capacitance 26 pins (worst 47.2 fF against 23.0 fF)
+
+Equiv, rtl, gatesim, antenna, parasitics, corners and power failed only on
+their own pending rows, which sign-off asks to remove when nothing fails
+under them; those rows are gone. Drc, routing, ir and lvs had not ended.
+Crossings, sdc, constrained, exceptions, clocks and levels were then started
+on their own on the same copy (``--only``, two jobs), but the machine was
+replaced during that run and its build folder was lost, so they have no
+result on this build.
