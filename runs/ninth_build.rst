@@ -1,0 +1,101 @@
+Ninth build of both levels
+==========================
+
+The ninth build is the first with the repairs after the global route as a
+stage of their own (``flow/route_repair.tcl``, commit ``b5c522f``), between
+the top's global and detailed route. A first attempt ran the new stage and
+the detailed route on the eighth build's global-route database; its
+detailed route was killed twice, once by the kernel for want of memory
+beside a sign-off run (at 10% of its first iteration, 19.8 GB) and once
+when the machine was replaced, which also lost the build folder. The build
+was then made again by ``make -j2 top`` from an empty build folder, on the
+flow of ``b5c522f``: both levels from synthesis, the slice first. Slow
+corner SS 0.63 V 100 C, fast corner FF, thread counts as the Makefile pins
+them.
+
+Rebuild, synthesis to global route
+----------------------------------
+
+On this machine the slice took 35 minutes from synthesis to its views
+(eighth build 87 minutes), with the same figures: setup -15.3 ps before its
+ECO and +15.1 ps after it, hold +3.2 ps, no routing violation. A whole
+``signoff run signoff/mle_slice.toml --record -j 4`` on it passed again
+(SIGNOFF PASS, 27 checks, 15 minutes) and wrote the same 13 figures to
+``runs/signoff.csv``.
+
+The top's synthesis (30,574 cells with the eight slices), placement
+(+7.8 ps) and clock tree (setup -14.6 ps, TNS -241.9 ps, hold +9.5 ps after
+12,242 hold buffers) gave the eighth build's figures. The global route did
+not, from a clock-tree database with the same figures and an unchanged
+script (``flow/global_route.tcl`` and the top's routing settings are as in
+``34112bd``)::
+
+    global route (8 threads, 36 min)   eighth build       ninth build
+    overflow                           917                1,252 (1,241 on M6)
+    setup WNS / TNS                    -616.4 / -141,397.3 ps   -661.7 / -120,616.1 ps
+    hold WNS                           -108.0 ps          -71.1 ps
+
+The global router at eight threads therefore does not repeat across
+machines, as the fifth and sixth builds had already suggested on one
+machine. Whether the clock-tree databases were byte for byte the same was
+not checked, since the eighth build's folder was lost.
+
+Repairs after the global route
+------------------------------
+
+The stage reads the global route's database, takes the routes back from the
+guides with an empty incremental pass, writes the route's parasitics as
+SPEF and reads them back for each corner. Nets that a repair changes are
+then estimated from placement and the rest keep the route's parasitics.
+It repairs design rules and hold with the scan enable free and setup in
+functional operation, as after the tree. Only new and resized cells are
+legalized; the others are locked. Each net that the repairs changed, and
+each net still over a slew or capacitance limit after them, gets route
+guides of its own: one over the box of its pins, grown by one global-route
+cell, on every layer its kind of net may use, and one on M1 over each pin.
+No global route runs after the repairs, since the installed router's
+incremental pass stopped with GRT-0183 on such repairs and a full route
+lost their gain (run record *Eighth build of both levels*).
+
+On the ninth build's global route the stage took 5 minutes at eight
+threads (its log ``6_1_repair.log``)::
+
+    step                           setup WNS    setup TNS       hold       slew/cap violators
+    route parasitics, read back    -645.1 ps    -112,698.1 ps   -71.9 ps   3,438
+    repair_design                  -501.1 ps    -85,312.4 ps    -75.0 ps   886
+    repair_timing -setup           +5.2 ps      0.0 ps          -75.0 ps   720
+    repair_timing -hold, legalized -24.6 ps     -32.7 ps        +10.0 ps   720
+
+``repair_design`` inserted 1,666 buffers on 2,510 nets; setup repair
+removed 177 buffers, swapped 626 cells to a faster threshold voltage,
+sized 36 up, inserted 3 buffers and cloned 1; hold repair inserted 1,822
+buffers. In all 3,492 cells are new, 713 resized and 102 moved by the
+legalizer (60,485 held in place), and 8,824 nets got 79,356 guides, 388 of
+them unchanged nets still over a limit and 51 of them clock nets (whose
+flip-flops changed threshold voltage). Hold repair and the legalization
+cost 29.8 ps of setup.
+The 720 slew violators left are on nets whose global route is much longer
+than their pins' box: the design repair estimates a changed net from
+placement and sees no miss there. Those nets are the ones that get guides
+over their pins' box, so that the detailed router may take the short way.
+
+The first attempt's run of the stage on the eighth build's global route
+took 8 minutes, with the same steps: -601.1, -551.4, +5.1 and -10.0 ps of
+setup, hold +10.0 ps at the end, 791 violators left, 4,457 new cells and
+9,728 nets guided. Three runs of it there gave the same figures.
+
+The first run of the stage stopped on its own check: 267 of the violators
+that the timing report names were not found in the database, whose names
+keep a flattened name's brackets escaped. The lookup now tries the escaped
+name as well, and the check still fails the stage if a name is not found.
+
+The same script, run on the slice's eighth global route as a probe, changed
+34 nets (17 hold buffers), and the detailed router read its guides without
+an error; that probe was stopped in the router's first iteration to free
+the machine, so its violations were not counted.
+
+Detailed route and final stage
+------------------------------
+
+The detailed route started at 17:19 on the repaired database, at twelve
+threads; its result is not in this record yet.

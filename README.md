@@ -23,8 +23,9 @@ closes its last setup misses. With M5 straps twice as dense as before, its
 static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%. **`signoff`
 passes on the slice (SIGNOFF PASS, 27 checks)**, with +13.6 ps of setup and
 +3.2 ps of hold; `signoff/pending` has no slice row left. The slice was
-built again from synthesis in the sixth build with the same figures, and a
-whole sign-off run on it passed again.
+built again from synthesis in the sixth, eighth and ninth builds with the
+same figures, and whole sign-off runs on the eighth and ninth builds' slice
+passed again.
 
 The top's latest build, the eighth (run record *Eighth build of both
 levels*), reached a final database and GDS by `make` on the flow of commit
@@ -37,8 +38,12 @@ parasitics, gives setup -584.6 ps (TNS -129,113.7 ps), hold -179.3 ps and
 4,014 pins over their slew or capacitance limit (seventh build -597.5 ps,
 TNS -334,543.0 ps, -102.1 ps and 4,554). The worst setup paths now run from
 the near station's merges through long, unrepaired select nets. No sign-off
-run has been made on this database, and the layout picture above is still
-the seventh build's. Every failure stands in `signoff/pending`.
+run has ended on this database: a whole run was stopped after 2 h 16 min,
+when its DRC had drawn 135 of 1,175 windows (about 13 hours in all at four
+jobs). Slack and electrical failed in it (setup -584.6 ps at SS, 3,987 slew
+pins); equiv, rtl, gatesim, parasitics, corners, power, placement, grid,
+macros, structure, coverage, bench and mutants passed; drc, routing, ir and
+lvs had not ended. Every failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -139,8 +144,8 @@ ones:
 - Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`),
   and no reset path is among the worst any more. Three are still merged:
   the two stations' registers (`u_far_station.rst_n_reg`) and the west
-  leg's eighth slice bits. The RTL and equivalence comparisons have not run
-  on this netlist.
+  leg's eighth slice bits. The RTL and equivalence comparisons passed on
+  this netlist in the eighth build's unfinished sign-off run (6 of 6 each).
 - Long nets at the top are routed largely on M2 and M3 (46 and 36 ohm/um),
   so the global route reads some 800 ps worse than the tree stage. The
   flow now assigns layers by resistance at the top, which took a probe from
