@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
 .PHONY: all slice top slice-synth slice-floorplan slice-pdn slice-place slice-cts slice-route slice-eco slice-final slice-views \
-	top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-views views signoff \
+	top-synth top-floorplan top-pdn top-place top-cts top-repair top-route top-final top-views views signoff \
 	images ci-flow ci model FORCE
 
 all: slice top
@@ -180,18 +180,22 @@ $(TOP)/6_1_global.odb: $(TOP)/6_1_global.stamp $(TOP)/5_cts.odb
 
 # The top's repairs after the global route are a stage of their own, which
 # gives the nets that they change route guides of their own in place of a
-# second global route (flow/route_repair.tcl).
+# second global route (flow/route_repair.tcl). The detailed route does not
+# start from it: on the ninth build's global route the router's first
+# iteration had 231,176 violations half way from the repaired database and
+# 12,176 from the global route alone, for a cause not yet found (run record
+# *Ninth build of both levels*). It is built on its own by make top-repair.
 $(TOP)/6_1_repair.stamp: $(TOP)/6_1_global.stamp FORCE
 	$(call stamp,$(SETUP) flow/route_repair.tcl flow/mle_top.vars.tcl flow/mle_top_route.tcl $(TOP_SDC) $(TOP)/6_1_global.stamp)
 
 $(TOP)/6_1_repair.odb: $(TOP)/6_1_repair.stamp $(TOP)/6_1_global.odb
 	$(call run,mle_top,NUM_THREADS=$(TOP_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/route_repair.tcl,6_1_repair)
 
-$(TOP)/6_route.stamp: $(TOP)/6_1_repair.stamp FORCE
-	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_top.vars.tcl flow/mle_top_route.tcl $(TOP_SDC) $(TOP)/6_1_repair.stamp)
+$(TOP)/6_route.stamp: $(TOP)/6_1_global.stamp FORCE
+	$(call stamp,$(SETUP) flow/detail_route.tcl flow/mle_top.vars.tcl flow/mle_top_route.tcl $(TOP_SDC) $(TOP)/6_1_global.stamp)
 
-$(TOP)/6_route.odb: $(TOP)/6_route.stamp $(TOP)/6_1_repair.odb
-	$(call run,mle_top,ROUTE_INPUT=6_1_repair.odb NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
+$(TOP)/6_route.odb: $(TOP)/6_route.stamp $(TOP)/6_1_global.odb
+	$(call run,mle_top,NUM_THREADS=$(ROUTE_THREADS) CORNERS="SS FF" $(OPENROAD) -exit flow/detail_route.tcl,6_route)
 
 $(TOP)/7_final.stamp: $(TOP)/6_route.stamp $(SLICE)/7_final.stamp FORCE
 	$(call stamp,$(SETUP) flow/final.tcl flow/gds.py flow/mle_top.vars.tcl $(TOP_SDC) $(TOP)/6_route.stamp $(SLICE)/7_final.stamp)
@@ -205,6 +209,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
 top-cts: $(TOP)/5_cts.odb
+top-repair: $(TOP)/6_1_repair.odb
 top-route: $(TOP)/6_route.odb
 top-final: $(TOP)/6_final.gds
 

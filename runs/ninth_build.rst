@@ -94,8 +94,47 @@ The same script, run on the slice's eighth global route as a probe, changed
 an error; that probe was stopped in the router's first iteration to free
 the machine, so its violations were not counted.
 
+Detailed route after the repairs
+--------------------------------
+
+The detailed route from the repaired database did not converge, with
+either form of guides for the changed nets. Each run was stopped in the
+router's first iteration. The counts are the router's own progress lines,
+at twelve threads, on the same global route (``6_route.log`` of each run)::
+
+    detailed route's first iteration      10%       20%       30%       50%
+    from the global route alone            2,971     6,461     7,720    12,176
+    repaired, box guides (b5c522f)        57,692   107,251   182,351   231,176
+    repaired, tree guides (not kept)     120,403   773,988   932,640
+
+The box guides are the stage as committed: each changed net keeps its old
+guides and gets one guide over its pins' box, grown by one cell, on every
+layer from M2 to M7. The tree guides were tried next, on the reasoning that
+the track assigner lays a wire along each row of a box guide: each changed
+net lost its old guides and got, like a global route, a minimum spanning
+tree over its pins' cells with each edge an L of one-cell stripes (M2 and
+M3 up to 16 cells, M4 and M5 up to 60, M6 and M7 beyond), a stack of via
+guides at each pin's cell, and the same via-layer marks as the global
+router's guides; cells swapped to another threshold voltage in place were
+held and their nets kept their guides (7,568 nets guided, 108,628 guides,
+155 of 12,499 edges over a slice). That made the route worse, not better,
+and used 39 GB, so it was stopped at 30% and is not kept in the flow.
+
+What was read, without finding the cause: the 59,072 nets that the repairs
+did not change have the global route's guides byte for byte (compared in
+the two databases); the router found access for every pin (no pin without
+an access point in either run); the number of guides it read is about the
+same (952,079 from the global route alone, 1,027,407 and 948,510 after the
+repairs), and so are the wires of its track assignment. What the repaired
+runs have in common is the 3,492 new cells and their legalization, and the
+guides of the changed nets; which of them costs the route was not found.
+
+The detailed route of the top therefore starts again from the global route
+alone (``Makefile``), as in the eighth build, and the repair stage is built
+only on its own (``make top-repair``) until the cause is found.
+
 Detailed route and final stage
 ------------------------------
 
-The detailed route started at 17:19 on the repaired database, at twelve
-threads; its result is not in this record yet.
+The detailed route from the global route alone was running when this part
+of the record was written.
