@@ -136,5 +136,43 @@ only on its own (``make top-repair``) until the cause is found.
 Detailed route and final stage
 ------------------------------
 
-The detailed route from the global route alone was running when this part
-of the record was written.
+The detailed route from the global route alone (the last row's first
+line in the table above) ran at twelve threads to the end of its first
+iteration, where the top's settings stop it, in 38 minutes (25.1 GB peak),
+with 23,991 violations (eighth build 23,500)::
+
+    Viol/Layer       M2     M3     M4     M5     M6     M7
+    Short           283    126    753    622  1,868  1,026
+    eolKeepOut    1,944    180  1,202    642    313     69
+    Recheck       2,513  2,062  1,300  1,031    895    247
+    Metal Spacing   177    649    671    382    755    488
+
+plus 2,467 cut-spacing violations on V3 to V6, 800 end-of-line
+violations on M2 to M7, 405 shorts on vias and 121 violations on M1. It ran in a folder of its
+own, beside the stopped runs; its database was then put in the build
+folder and the final stage run by ``make -o build/mle_top/6_route.odb
+top``, which takes it as it is. Its inputs were the same as ``make``'s
+detailed route on the present Makefile: the same global-route database,
+the same script and twelve threads.
+
+The final stage, with parasitics extracted at SS and FF (``7_final.log``,
+``6_final_paths.rpt``, ``6_final_hold.rpt``, ``6_final_electrical.rpt``)::
+
+    final stage                  eighth build      ninth build
+    setup WNS (SS)               -584.6 ps         -601.8 ps (1,073 endpoints)
+    setup TNS                    -129,113.7 ps     -116,503.6 ps
+    setup WNS (FF)                                 -121.9 ps (4 endpoints)
+    hold WNS                     -179.3 ps         -110.2 ps at FF (418 endpoints),
+                                                   -32.1 ps at SS (32)
+    slew violators               (4,014 with cap)  3,582 (worst 1,061.6 ps against 320 ps)
+    capacitance violators                          26 (worst 54.1 fF against 23.0 fF)
+    setup skew on clk            527.9 ps          491.4 ps
+    setup skew on ring_clk       854.8 ps          793.1 ps
+
+The worst setup paths run, as in the eighth build, from the near station's
+result merge (``u_near_station.u_res_merge.read_side[2]_reg``) to
+``near_res_data[76]``, ``[86]`` and ``[98]``. The worst hold path is the
+scan hop ``slice_ring_rst_n[3]_reg`` to ``slice_ring_rst_n[4]_reg``,
+which the eighth build's sign-off run also named. The GDS is 504.5 MB.
+The layout picture ``runs/mle_top_final.png`` is of this database.
+

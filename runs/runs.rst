@@ -572,3 +572,43 @@ route. A blank cell is a figure that the run did not reach.
      - 23,500
      - 165,024 um2, 29% after the tree
      - *Eighth build of both levels*
+   * - ninth build (``make -j2 top`` from an empty folder; flow ``b5c522f``), slice from synthesis, 35 minutes
+     - slice
+     - final database, views; ``signoff`` PASS, 27 checks
+     - +15.1 after the ECO
+     - 0
+     - +3.2
+     -
+     - 0
+     - same figures as the eighth build
+     - *Ninth build of both levels*
+   * - ninth build, top: repair stage after the global route (box guides), then the detailed route, stopped at 50% of its first iteration
+     - top
+     - global route, repaired; detailed route stopped
+     - -24.6 after the repairs (global route -661.7)
+     - -32.7 after the repairs (global route -120,616.1)
+     - +10.0 after the repairs (global route -71.1)
+     - 1,252
+     - 231,176 at 50% of the first iteration
+     - 3,492 new cells
+     - *Ninth build of both levels*
+   * - probe: the same with tree-shaped guides for the changed nets, stopped at 30% of the first iteration
+     - top
+     - global route, repaired; detailed route stopped
+     - -24.6 after the repairs
+     - -32.7 after the repairs
+     - +10.0 after the repairs
+     - 1,252
+     - 932,640 at 30% of the first iteration
+     -
+     - *Ninth build of both levels*
+   * - ninth build, top: detailed route from the global route alone (first iteration only), final stage and GDS
+     - top
+     - final database and GDS; detailed route stopped after its first iteration
+     - -601.8 (global route -661.7, clock tree -14.6)
+     - -116,503.6
+     - -110.2
+     - 1,252
+     - 23,991
+     - 165,024 um2, 29% after the tree
+     - *Ninth build of both levels*

@@ -11,7 +11,7 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 
 ![mle_slice, routed](runs/mle_slice_final.png)
 
-![mle_top, seventh build, routed by make (the eighth build has no picture yet)](runs/mle_top_final.png)
+![mle_top, ninth build, final database (detailed route after its first iteration)](runs/mle_top_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`; the one change since, with its reason, is listed under *RTL
@@ -27,9 +27,21 @@ built again from synthesis in the sixth, eighth and ninth builds with the
 same figures, and whole sign-off runs on the eighth and ninth builds' slice
 passed again.
 
-The top's latest build, the eighth (run record *Eighth build of both
-levels*), reached a final database and GDS by `make` on the flow of commit
-`34112bd`. Synthesis keeps the reset tree's registers apart, the global
+The top's latest build, the ninth (run record *Ninth build of both
+levels*), was made from an empty build folder on a new machine and reached
+a final database and GDS with the detailed route stopped after its first
+iteration: 23,991 routing violations, setup -601.8 ps (TNS -116,503.6 ps),
+hold -110.2 ps, 3,582 slew and 26 capacitance violators in its final stage.
+Its global route did not repeat the eighth build's from the same inputs
+(overflow 1,252 against 917). A new stage repairs the top after its global
+route (`flow/route_repair.tcl`, `make top-repair`) and takes setup there
+from -645.1 to -24.6 ps and hold to +10.0 ps in five minutes, but the
+detailed route from its database had 231,176 violations half way through
+its first iteration, against 12,176 from the global route alone, so the
+route still starts from the global route, and the cause is open.
+
+The eighth build reached a final database and GDS by `make` on the flow of
+commit `34112bd`. Synthesis keeps the reset tree's registers apart, the global
 route assigns layers by resistance, the clock stage repairs the gate
 copies' test enables, and the top's M8 and M9 mesh is 12.5 um apart. The
 detailed route stopped after its first iteration (23,500 violations), and
@@ -48,12 +60,13 @@ lvs had not ended. Every failure stands in `signoff/pending`.
 ## Targets and measured results
 
 Slice figures are from its third build (run record *Third build of both
-levels*) and top figures from its eighth (run record *Eighth build of
-both levels*), unless another run is named.
+levels*) and top figures from its eighth and ninth (run records *Eighth
+build of both levels*, *Ninth build of both levels*), unless another run
+is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -584.6 ps setup, -179.3 ps hold in the eighth build (seventh -597.5 ps and -102.1 ps), no repair after global route | `signoff` slack on the slice; the top's final-stage report (run record *Eighth build of both levels*) |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -601.8 ps setup, -110.2 ps hold in the ninth build (eighth -584.6 ps and -179.3 ps; sign-off's own slack check on the eighth: -584.6 ps at SS, hold -179.3 ps at FF) | `signoff` slack on the slice; the top's final-stage report (run record *Ninth build of both levels*) |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -96,6 +109,7 @@ Other targets:
 | `make slice`, `make top` | each level from synthesis to its GDS, one database per stage under `build/` |
 | `make slice-place`, `make slice-cts`, `make slice-route`, `make slice-final` (and `top-...`) | one level up to that stage |
 | `make slice-eco` | the slice's timing ECO on its routed database (threshold-voltage swaps, no shape changed) |
+| `make top-repair` | the top's repairs after its global route with route guides for the changed nets (not used by the detailed route; see *Open items*) |
 | `make slice-views`, `make top-views` | a level's abstract and its Liberty at SS, TT and FF, each corner in a session of its own |
 | `make views` | the hand-off views of both levels under `build/handoff/` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks (`scripts/signoff.sh`) |
@@ -136,11 +150,15 @@ for them.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones:
 
-- The top is not signed off. Its eighth build (flow `34112bd`) reached a
-  final database and GDS with the detailed route stopped after its first
-  iteration (23,500 violations, shorts among them), setup -584.6 ps, hold
-  -179.3 ps and 4,014 slew or capacitance violators. No whole sign-off run
-  has been made on the top, on this build or an earlier one.
+- The top is not signed off. Its ninth build reached a final database and
+  GDS with the detailed route stopped after its first iteration (23,991
+  violations, shorts among them), setup -601.8 ps, hold -110.2 ps and 3,608
+  slew or capacitance violators. No whole sign-off run has ended on the
+  top; the eighth build's was stopped after 2 h 16 min, since its DRC alone
+  would have taken about 13 hours at four jobs.
+- The top's global route does not repeat across machines at eight threads:
+  from a clock-tree database with the eighth build's figures the ninth
+  build's overflow was 1,252 against 917.
 - Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`),
   and no reset path is among the worst any more. Three are still merged:
   the two stations' registers (`u_far_station.rst_n_reg`) and the west
@@ -151,17 +169,20 @@ ones:
   flow now assigns layers by resistance at the top, which took a probe from
   -827.6 to -695.7 ps. Spreading the stations (density 0.30) did not change
   the detours.
-- The top has no repair after global route, and its worst paths are the
-  select nets of the near station's merges (22 to 40 loads a buffer, up to
-  352 ps of wire delay at the global route). With the route's own
-  parasitics, `repair_design` re-ran the router's overflow check over the
-  whole die for each mended net (no progress after 45 minutes). With the
-  parasitics read back as SPEF (`global_route_repair_spef`, `475fbd0`) the
-  repairs took 75 s to 15 min on the seventh build's global route and
-  brought setup to -73.1 ps before any new route, but the installed
-  router's incremental pass then stopped with GRT-0183 (heap underflow in
-  3D maze routing), and a full global route after the repairs undid the
-  gain (-805.3 ps). The option stays in the flow, unused at the top.
+- The top's routed timing has no repair after global route, and its worst
+  paths are the select nets of the near station's merges (22 to 40 loads a
+  buffer, up to 352 ps of wire delay at the global route). The repair stage
+  (`flow/route_repair.tcl`, `make top-repair`) repairs on the route's
+  parasitics read back as SPEF and gives the changed nets route guides of
+  their own, since the installed router's incremental pass stopped with
+  GRT-0183 and a full global route after the repairs undid their gain. On
+  the ninth build it took setup from -645.1 to -24.6 ps and hold to +10.0
+  ps, but the detailed route from its database did not converge (231,176
+  violations half way through the first iteration with box guides, 932,640
+  at 30% with tree-shaped guides, against 12,176 from the global route
+  alone). The cause is not found; the next probe is a route from the
+  repaired database with the changed nets' guides taken from a global
+  route of those nets alone, to tell the new cells from the guides.
 - The top's clock tree is deep. In the seventh build the tree stage met
   hold (+2.7 ps after 12,937 hold buffers, with the grouped scan order and
   density 0.30), but the final stage has -102.1 ps on a scan hop and 577.1
