@@ -176,3 +176,56 @@ scan hop ``slice_ring_rst_n[3]_reg`` to ``slice_ring_rst_n[4]_reg``,
 which the eighth build's sign-off run also named. The GDS is 504.5 MB.
 The layout picture ``runs/mle_top_final.png`` is of this database.
 
+
+Timing ECO on the top (probe)
+-----------------------------
+
+The slice's ECO (``flow/eco.tcl``: threshold-voltage swaps on the routed
+database, no shape changed) was run as a probe on the ninth build's routed
+top, in the detailed route's own folder, at four threads, beside the final
+stage. Its setup passes, cell by cell along each failing path, gave::
+
+    setup pass    endpoints under 15 ps    swaps kept
+    1             1,213                    3,921
+    2             331                      704
+    3             166                      32
+    4             149                      7
+    5             145                      0
+
+Its hold part, which takes cells on a failing fast-corner hold path one
+threshold voltage slower, then went at about 30 seconds an endpoint: in 35
+minutes it had worked through 72 of more than 418 endpoints, 20 of them
+still negative after it, and it was stopped, so the probe wrote no database
+and no figures after the swaps. The worst setup paths, at -601.8 ps, are far
+beyond what a swap gains, and so stay among the 145. The top's flow has no
+ECO stage; the setup part alone would be worth a stage once the route
+converges.
+
+Sign-off checks on the ninth build's top (in part)
+--------------------------------------------------
+
+``signoff run signoff/mle_top.toml --only slack,electrical,clocks -j 3
+--out build/signoff/top9`` was run on the ninth build's final database,
+beside the ECO probe. Slack and electrical ended after 31 minutes, both
+open (their failures are on the pending list), and clocks after 47
+minutes::
+
+    slack         setup SS -601.9 ps (1,005 of 29,113 endpoints, 114.1 ns in all),
+                  TT -303.5 ps (51), FF -121.9 ps (4), all from
+                  u_near_station.u_res_merge.read_side[2]_reg to near_res_data[76]_reg;
+                  hold FF -110.2 ps (418 of 29,132, 7.6 ns in all) and TT -51.2 ps
+                  (152) on the scan hop slice_ring_rst_n[3]_reg to
+                  slice_ring_rst_n[4]_reg/SI, SS -32.1 ps (31) on the near station's
+                  command merge scan hop entry[172] to entry[260]; the same in
+                  the shift mode; 21 of 30 items pass
+    electrical    slew 3,582 pins at SS, 2,324 at TT, 1,986 at FF (worst _32923_/A1,
+                  1.062 ns against 0.32 ns at SS); capacitance 26 pins at each
+                  corner (worst _32015_/Y, 54.0 fF against 23.0 fF); 1 of 13 items pass
+    clocks        port skew on clk at SS 92.8 ps against 58.8 ps (553 of 1,310 port
+                  registers over; earliest u_hub_ev.g_skid.spare_data[34]_reg at
+                  870.4 ps against a mean of 963.2 ps), at TT 69.3 ps (48 over);
+                  clock slew at TT 405.5 ps against 60 ps at ring_o_data[11]_reg/CLK
+                  (89 of 12,032 pins), in both modes; 12 of 16 items pass
+
+The slice is timed by its Liberty views, not flat. Nothing was recorded in
+``runs/signoff.csv``, since a run with ``--only`` records nothing.

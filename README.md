@@ -66,7 +66,7 @@ is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -601.8 ps setup, -110.2 ps hold in the ninth build (eighth -584.6 ps and -179.3 ps; sign-off's own slack check on the eighth: -584.6 ps at SS, hold -179.3 ps at FF) | `signoff` slack on the slice; the top's final-stage report (run record *Ninth build of both levels*) |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.6 ps setup, +3.2 ps hold; top routed (first detailed-route iteration only) and extracted: -601.8 ps setup, -110.2 ps hold in the ninth build (eighth -584.6 ps and -179.3 ps); sign-off's own slack check on the ninth: -601.9 ps at SS, hold -110.2 ps at FF | `signoff` slack on the slice; the top's final-stage report (run record *Ninth build of both levels*) |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
