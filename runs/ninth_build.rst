@@ -9,7 +9,9 @@ detailed route was killed twice, once by the kernel for want of memory
 beside a sign-off run (at 10% of its first iteration, 19.8 GB) and once
 when the machine was replaced, which also lost the build folder. The build
 was then made again by ``make -j2 top`` from an empty build folder, on the
-flow of ``b5c522f``: both levels from synthesis, the slice first. Slow
+flow of ``b5c522f``: both levels from synthesis, the slice first. Its
+top's detailed route and final stage are on the flow of ``bfa25fe``, which
+starts the detailed route from the global route again (below). Slow
 corner SS 0.63 V 100 C, fast corner FF, thread counts as the Makefile pins
 them.
 
