@@ -8,9 +8,12 @@ module append_unit
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic app_q_valid,
+  input  logic app_q_valid,            // list appends
   input  logic [271:0] app_q_data,
   output logic app_q_ready,
+  input  logic cap_q_valid,            // trigger appends, counter sets and bad kinds
+  input  logic [271:0] cap_q_data,
+  output logic cap_q_ready,
 
   output logic list_valid,
   input  logic list_ready,
@@ -32,28 +35,38 @@ module append_unit
   output logic [26:0] cop_value,
   output logic [127:0] cop_command,
 
+  output logic list_done,
   output logic err_append_decode
 );
 
   // DECODE
-  logic [3:0] kind;
-  logic [12:0] index;
-  logic is_list;
-  logic is_counter_op;
-  logic take;
-  logic load;
+  logic [3:0] cap_kind;
+  logic list_in_range;
+  logic cap_good;
+  logic list_take;
+  logic cap_take;
+  logic list_load;
+  logic cap_load;
+  logic list_bad;
+  logic cap_bad;
 
-  assign kind = app_q_data[63:60];
-  assign index = app_q_data[15:3];
-  assign is_list = (kind == APPEND_LIST) && (index < 13'(NUM_CTX));
-  assign is_counter_op = ((kind == APPEND_TRIGGER) || (kind == APPEND_COUNTER)) && (index < 13'(SLOTS));
+  assign cap_kind = cap_q_data[63:60];
+  assign list_in_range = app_q_data[15:3] < 13'(NUM_CTX);
+  assign cap_good = ((cap_kind == APPEND_TRIGGER) || (cap_kind == APPEND_COUNTER)) && (cap_q_data[15:3] < 13'(SLOTS));
 
-  // The stage takes a new append only when empty, which keeps the ready of
+  // Each stage takes a new append only when empty, which keeps the ready of
   // the walk and the counter engine off the FIFO pop path. An append needs
   // several memory cycles downstream, and the bubble costs no throughput.
-  assign app_q_ready = !list_valid && !cop_valid;
-  assign take = app_q_valid && app_q_ready;
-  assign load = take && (is_list || is_counter_op);
+  // A bad counter-side append waits a cycle behind a bad list append, so
+  // that the error count sees both.
+  assign app_q_ready = !list_valid;
+  assign list_take = app_q_valid && app_q_ready;
+  assign list_load = list_take && list_in_range;
+  assign list_bad = list_take && !list_in_range;
+  assign cap_q_ready = !cop_valid && !(list_bad && !cap_good);
+  assign cap_take = cap_q_valid && cap_q_ready;
+  assign cap_load = cap_take && cap_good;
+  assign cap_bad = cap_take && !cap_good;
 
   // STAGE CONTROL
   always_ff @(posedge clk) begin
@@ -65,54 +78,75 @@ module append_unit
       if (list_valid) begin
         list_valid <= !list_ready;
       end else begin
-        list_valid <= take && is_list;
+        list_valid <= list_load;
       end
       if (cop_valid) begin
         cop_valid <= !cop_ready;
       end else begin
-        cop_valid <= take && is_counter_op;
+        cop_valid <= cap_load;
       end
-      err_append_decode <= take && !is_list && !is_counter_op;
+      err_append_decode <= list_bad || cap_bad;
     end
   end
 
-  // STAGE DATA
-  logic stage_clk;
-  logic [7:0] held_index;
-  logic held_set;
-  logic [59:16] held_low;
-  logic [271:64] held_high;
+  assign list_done = (list_valid && list_ready) || list_bad;
 
-  mle_icg u_stage_icg (
+  // LIST STAGE DATA
+  logic list_clk;
+  logic [5:0] list_index;
+  logic [7:0] list_entry_q;
+  logic list_use_once_q;
+  logic [271:64] list_high;
+
+  mle_icg u_list_icg (
     .clk(clk),
-    .enable(load),
+    .enable(list_load),
     .test_enable(scan_en),
-    .gated_clk(stage_clk)
+    .gated_clk(list_clk)
   );
 
-  always_ff @(posedge stage_clk) begin
-    held_index <= index[7:0];
-    held_set <= (kind == APPEND_COUNTER);
-    held_low <= app_q_data[59:16];
-    held_high <= app_q_data[271:64];
+  always_ff @(posedge list_clk) begin
+    list_index <= app_q_data[8:3];
+    list_entry_q <= app_q_data[23:16];
+    list_use_once_q <= app_q_data[32];
+    list_high <= app_q_data[271:64];
   end
 
-  // LIST APPEND FIELDS
-  assign list_context = held_index[5:0];
-  assign list_entry = held_low[23:16];
-  assign list_use_once = held_low[32];
-  assign list_match = held_high[127:64];
-  assign list_ignore = held_high[191:128];
-  assign list_base = held_high[239:192];
-  assign list_size = held_high[271:240];
+  assign list_context = list_index;
+  assign list_entry = list_entry_q;
+  assign list_use_once = list_use_once_q;
+  assign list_match = list_high[127:64];
+  assign list_ignore = list_high[191:128];
+  assign list_base = list_high[239:192];
+  assign list_size = list_high[271:240];
 
-  // COUNTER REQUEST FIELDS
-  assign cop_set = held_set;
-  assign cop_counter = held_index;
-  assign cop_slot = held_low[23:16];
-  assign cop_pred = held_low[31:24];
-  assign cop_at_head = held_low[32];
-  assign cop_value = held_low[59:33];
-  assign cop_command = held_high[191:64];
+  // COUNTER STAGE DATA
+  logic cop_clk;
+  logic [7:0] cop_index;
+  logic cop_set_q;
+  logic [59:16] cop_low;
+  logic [191:64] cop_high;
+
+  mle_icg u_cop_icg (
+    .clk(clk),
+    .enable(cap_load),
+    .test_enable(scan_en),
+    .gated_clk(cop_clk)
+  );
+
+  always_ff @(posedge cop_clk) begin
+    cop_index <= cap_q_data[10:3];
+    cop_set_q <= cap_kind == APPEND_COUNTER;
+    cop_low <= cap_q_data[59:16];
+    cop_high <= cap_q_data[191:64];
+  end
+
+  assign cop_set = cop_set_q;
+  assign cop_counter = cop_index;
+  assign cop_slot = cop_low[23:16];
+  assign cop_pred = cop_low[31:24];
+  assign cop_at_head = cop_low[32];
+  assign cop_value = cop_low[59:33];
+  assign cop_command = cop_high[191:64];
 
 endmodule

@@ -1,7 +1,10 @@
 // Input skid, slice steering and credit counters of one eastbound lane.
-module hub_in #(
+module hub_in
+  import mle_pkg::*;
+#(
   parameter int WIDTH = 192,
-  parameter bit SKID = 1'b1            // external link; the loopback lane has none
+  parameter bit SKID = 1'b1,           // external link; the loopback lane has none
+  parameter bit APPENDS = 1'b0         // the append lane, with list appends told apart
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -20,7 +23,10 @@ module hub_in #(
   input  logic [1:0] west_credit,      // from the ports of slices 6 and 7
 
   output logic credits_in,             // every slice has returned this lane's first credits
-  input  logic credits_ready           // every lane has them
+  input  logic credits_ready,          // every lane has them
+
+  input  logic [7:0] hold,             // slices whose items must wait here
+  output logic [7:0] lists_held        // slices with a list append staying here this cycle
 );
 
   localparam int SLICES = 8;
@@ -29,14 +35,23 @@ module hub_in #(
   // HEAD OF THE LANE
   logic head_valid;
   logic [WIDTH-1:0] head_data;
-  logic [2:0] target;
+  logic [2:0] head_target;
+  logic head_list;
+  logic spare_valid;
+  logic [WIDTH-1:0] spare_data;
+  logic [2:0] spare_target;
+  logic spare_list;
+  logic head_send;
+  logic spare_send;
   logic send;
+  logic [2:0] target;
 
   // CREDIT COUNTERS
   logic [1:0] west_credit_q;
   logic [SLICES-1:0] credit_pulse;
   logic [SLICES-1:0][2:0] credit_count;
   logic [SLICES-1:0] credit_held;
+  logic [SLICES-1:0] credit_spare;
   logic [SLICES-1:0] credit_full;
 
   always_ff @(posedge clk) begin
@@ -48,13 +63,46 @@ module hub_in #(
   end
 
   assign credit_pulse = {west_credit_q, south_credit};
-  assign target = head_data[2:0];
-  assign send = head_valid && credit_held[target] && core_ok;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       credit_held[slice] = (credit_count[slice] != 3'd0);
+      credit_spare[slice] = (credit_count[slice] > 3'd1);
       credit_full[slice] = (credit_count[slice] == FIFO_DEPTH);
+    end
+  end
+
+  // SEND
+  // A list append leaves its slice at least one credit, which a trigger
+  // append or counter set then takes. One of those waiting in the spare goes
+  // ahead of a list append held at the head, so that neither kind waits for
+  // the other's walk.
+  assign head_target = head_data[2:0];
+  assign spare_target = spare_data[2:0];
+  if (APPENDS) begin : g_kinds
+    assign head_list = head_data[63:60] == APPEND_LIST;
+    assign spare_list = spare_data[63:60] == APPEND_LIST;
+  end else begin : g_one_kind
+    assign head_list = 1'b0;
+    assign spare_list = 1'b0;
+  end
+
+  assign head_send = head_valid && core_ok && !hold[head_target] &&
+                     (head_list ? credit_spare[head_target] : credit_held[head_target]);
+  assign spare_send = spare_valid && core_ok && head_list && !head_send && !spare_list &&
+                      credit_held[spare_target];
+  assign send = head_send || spare_send;
+  assign target = head_send ? head_target : spare_target;
+
+  // A put may leave with a list append to its slice, since both reach the
+  // slice in the same cycle and the slice orders the list append first.
+  always_comb begin
+    lists_held = '0;
+    if (head_valid && head_list && !head_send) begin
+      lists_held[head_target] = 1'b1;
+    end
+    if (spare_valid && spare_list) begin
+      lists_held[spare_target] = 1'b1;
     end
   end
 
@@ -101,7 +149,7 @@ module hub_in #(
   );
 
   always_ff @(posedge steer_clk) begin
-    steer_data <= head_data;
+    steer_data <= (APPENDS && !head_send) ? spare_data : head_data;
   end
 
   assign south_valid = steer_valid[5:0];
@@ -133,8 +181,6 @@ module hub_in #(
   if (SKID) begin : g_skid
     logic ready_q;
     logic accept;
-    logic spare_valid;
-    logic [WIDTH-1:0] spare_data;
     logic head_load;
     logic next_spare_valid;
     logic head_clk;
@@ -144,8 +190,8 @@ module hub_in #(
     // it is empty, so neither clock enable depends on in_valid.
     assign in_ready = ready_q && core_ok;
     assign accept = in_valid && in_ready;
-    assign head_load = !head_valid || send;
-    assign next_spare_valid = (spare_valid || accept) && !head_load;
+    assign head_load = !head_valid || head_send;
+    assign next_spare_valid = ((spare_valid && !spare_send) || accept) && !head_load;
 
     mle_icg u_head_icg (
       .clk(clk),
@@ -186,7 +232,9 @@ module hub_in #(
     // The issue queue sits beside the hub and offers its head directly.
     assign head_valid = in_valid;
     assign head_data = in_data;
-    assign in_ready = credit_held[target] && credits_ready && core_ok;
+    assign spare_valid = 1'b0;
+    assign spare_data = '0;
+    assign in_ready = credit_held[head_target] && credits_ready && core_ok;
   end
 
 endmodule

@@ -56,6 +56,10 @@ module mle_slice #(
   logic app_q_valid;
   logic [271:0] app_q_data;
   logic app_q_ready;
+  logic cap_q_valid;
+  logic [271:0] cap_q_data;
+  logic cap_q_ready;
+  logic list_done;
 
   slice_in u_slice_in (
     .clk(clk),
@@ -84,7 +88,11 @@ module mle_slice #(
     .lev_q_ready(lev_q_ready),
     .app_q_valid(app_q_valid),
     .app_q_data(app_q_data),
-    .app_q_ready(app_q_ready)
+    .app_q_ready(app_q_ready),
+    .cap_q_valid(cap_q_valid),
+    .cap_q_data(cap_q_data),
+    .cap_q_ready(cap_q_ready),
+    .list_done(list_done)
   );
 
   // APPEND DECODE
@@ -117,6 +125,9 @@ module mle_slice #(
     .app_q_valid(app_q_valid),
     .app_q_data(app_q_data),
     .app_q_ready(app_q_ready),
+    .cap_q_valid(cap_q_valid),
+    .cap_q_data(cap_q_data),
+    .cap_q_ready(cap_q_ready),
     .list_valid(list_valid),
     .list_ready(list_ready),
     .list_context(list_context),
@@ -135,6 +146,7 @@ module mle_slice #(
     .cop_at_head(cop_at_head),
     .cop_value(cop_value),
     .cop_command(cop_command),
+    .list_done(list_done),
     .err_append_decode(err_append_decode)
   );
 

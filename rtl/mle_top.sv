@@ -107,6 +107,7 @@ module mle_top (
   logic hdr_credits_in;
   logic ev_credits_in;
   logic app_credits_in;
+  logic [7:0] app_lists_held;          // list appends waiting in the hub, by slice
   logic loop_credits_in;
   logic credit_start;
   logic loop_valid;
@@ -131,7 +132,9 @@ module mle_top (
     .west_data(west_hdr_data),
     .west_credit(slice_hdr_credit[7:6]),
     .credits_in(hdr_credits_in),
-    .credits_ready(credit_start)
+    .credits_ready(credit_start),
+    .hold(app_lists_held),
+    .lists_held()
   );
 
   hub_in #(
@@ -152,12 +155,15 @@ module mle_top (
     .west_data(west_ev_data),
     .west_credit(slice_ev_credit[7:6]),
     .credits_in(ev_credits_in),
-    .credits_ready(credit_start)
+    .credits_ready(credit_start),
+    .hold('0),
+    .lists_held()
   );
 
   hub_in #(
     .WIDTH(272),
-    .SKID(1'b1)
+    .SKID(1'b1),
+    .APPENDS(1'b1)
   ) u_hub_app (
     .clk(clk),
     .rst_n(hub_rst_n),
@@ -173,7 +179,9 @@ module mle_top (
     .west_data(west_app_data),
     .west_credit(slice_app_credit[7:6]),
     .credits_in(app_credits_in),
-    .credits_ready(credit_start)
+    .credits_ready(credit_start),
+    .hold('0),
+    .lists_held(app_lists_held)
   );
 
   hub_in #(
@@ -194,7 +202,9 @@ module mle_top (
     .west_data(west_loop_data),
     .west_credit(slice_loop_credit[7:6]),
     .credits_in(loop_credits_in),
-    .credits_ready(credit_start)
+    .credits_ready(credit_start),
+    .hold('0),
+    .lists_held()
   );
 
   assign credit_start = hdr_credits_in && ev_credits_in && app_credits_in && loop_credits_in;

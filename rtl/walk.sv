@@ -364,8 +364,9 @@ module walk
       ctx_write_index = list_context;
       ctx_write_state = {list_use_once, 1'b1, list_entry, append_head};
     end else if (unlink_at_head) begin
+      // A list emptied by the unlink keeps its last head.
       ctx_write = dop_ready;
-      ctx_write_state = {put_state[17], !checked_link[8], put_state[15:8], checked_link[7:0]};
+      ctx_write_state = {put_state[17], !checked_link[8], put_state[15:8], checked_link[8] ? put_state[7:0] : checked_link[7:0]};
     end else if (unlink_deep && checked_link[8]) begin
       ctx_write = dop_ready;
       ctx_write_state = {pred_use_once, 1'b1, pred_entry, put_state[7:0]};

@@ -149,6 +149,12 @@ module mle_top_tb;
   bit [127:0] work_last_command[NUM_SLICES][4];
   bit [26:0] work_last_threshold[NUM_SLICES][4];
 
+  // outputs kept for the ordering tests
+  bit record_outputs;
+  bit [127:0] results_seen[$];
+  bit [127:0] commands_seen[$];
+  longint app_cycle_last;
+
   // BENCH HELPERS
   function automatic void fail(string message);
     failures++;
@@ -287,6 +293,10 @@ module mle_top_tb;
     work_events = 0;
     work_put_count = 0;
     work_event_count = 0;
+    record_outputs = 0;
+    results_seen.delete();
+    commands_seen.delete();
+    app_cycle_last = 0;
     foreach (work_match[s, c, k]) work_match[s][c][k] = 0;
     foreach (work_b_ready[s, c]) begin
       work_b_ready[s][c] = 0;
@@ -311,26 +321,47 @@ module mle_top_tb;
     run_test();
   end
 
+  // A run can name several tests, separated by commas.
   task automatic run_test();
+    string list;
+    string names[$];
+    int from;
+    list = test_name;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     start_engine();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "puts": test_puts();
-      "counters": test_counters();
-      "append_race": test_append_race();
-      "wrap": test_wrap();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "ring": test_ring();
-      "counter_sets": test_counter_sets();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    settle();
-    if (board.results_owed() != 0 || board.commands_owed() != 0)
-      fail($sformatf("%0d results and %0d commands still owed at the end", board.results_owed(), board.commands_owed()));
+    foreach (names[i]) begin
+      if (i > 0) restart_engine();
+      test_name = names[i];
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "puts": test_puts();
+        "counters": test_counters();
+        "append_race": test_append_race();
+        "wrap": test_wrap();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "errors": test_errors();
+        "backpressure": test_backpressure();
+        "ring": test_ring();
+        "counter_sets": test_counter_sets();
+        "late_put_walk": test_late_put_walk();
+        "late_put_held": test_late_put_held();
+        "trigger_order_held": test_trigger_order_held();
+        "counter_set_walk": test_counter_set_walk();
+        "emptied_list_state": test_emptied_list_state();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      settle();
+      if (board.results_owed() != 0 || board.commands_owed() != 0)
+        fail($sformatf("%0d results and %0d commands still owed at the end", board.results_owed(), board.commands_owed()));
+    end
     $display("checked %0d results and %0d commands, %0d loopbacks, in %0d cycles", board.results_checked,
              board.commands_checked, board.loopbacks, cycle);
     if (failures == 0) $display("BENCH PASS");
@@ -415,11 +446,13 @@ module mle_top_tb;
       if (verbose) $display("cycle %0d result %s", cycle, result_text(res_data));
       if (message != "") fail(message);
       else if (work_active) work_result(res_data);
+      if (record_outputs) results_seen.push_back(res_data);
     end
     if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
       message = board.command_seen(cmd_data);
       if (verbose) $display("cycle %0d command %032h", cycle, cmd_data);
       if (message != "") fail(message);
+      if (record_outputs) commands_seen.push_back(cmd_data);
     end
   endfunction
 
@@ -441,7 +474,10 @@ module mle_top_tb;
       event_wait++;
       if (event_wait > longest_event_wait) longest_event_wait = event_wait;
     end
-    if (app_valid === 1'b1 && app_ready === 1'b1) board.append_sent(int'(app_data[2:0]), app_data, cycle);
+    if (app_valid === 1'b1 && app_ready === 1'b1) begin
+      board.append_sent(int'(app_data[2:0]), app_data, cycle);
+      app_cycle_last = cycle;
+    end
   endfunction
 
   // Valid and data hold until the transfer, and idle data is random.
@@ -740,6 +776,16 @@ module mle_top_tb;
     ring_rst_n = 1'b1;
     cycles(4);
     rst_n = 1'b1;
+    cycles(READY_AFTER_RESET + 4);
+  endtask
+
+  // Every test after the first in a run starts from a core reset, so that it meets none of the earlier state.
+  task automatic restart_engine();
+    res_ready_percent = 100;
+    cmd_ready_percent = 100;
+    ring_ready_percent = 100;
+    record_outputs = 0;
+    core_reset(8);
     cycles(READY_AFTER_RESET + 4);
   endtask
 
@@ -1846,6 +1892,247 @@ module mle_top_tb;
         settle();
       end
     end
+  endtask
+
+  // ORDERING HELPERS
+  task automatic until_cycle(longint target);
+    while (cycle < target) @(negedge clk);
+  endtask
+
+  function automatic void start_recording();
+    results_seen.delete();
+    commands_seen.delete();
+    record_outputs = 1;
+  endfunction
+
+  // Returns the cycle of the transfer at hdr_*.
+  task automatic send_header(bit [191:0] header, output longint taken);
+    stim.headers.push_back(header);
+    while (stim.headers.size() > 0 || hdr_valid === 1'b1) @(negedge clk);
+    taken = hdr_cycle_last;
+  endtask
+
+  // Entries 0 to 199 all need match bit 0, so a put with that bit clear walks the whole list.
+  function automatic void long_list(int slice, int context_index);
+    for (int entry = 0; entry < 200; entry++)
+      list_entry(slice, context_index, entry, 1'b0, 64'h1, 64'd0, 48'(random_match()), 32'h0010_0000);
+  endfunction
+
+  function automatic int results_with_tag(bit [31:0] tag, output bit [127:0] result);
+    int found;
+    found = 0;
+    result = 0;
+    foreach (results_seen[i]) begin
+      if (results_seen[i][111:80] == tag) begin
+        found++;
+        result = results_seen[i];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void expect_result(string what, bit [31:0] tag, bit [127:0] expected);
+    bit [127:0] result;
+    int found;
+    found = results_with_tag(tag, result);
+    if (found != 1) fail($sformatf("%s: %0d results with tag %08h, expected one", what, found, tag));
+    else if (result !== expected) fail($sformatf("%s gave %s, expected %s", what, result_text(result), result_text(expected)));
+  endfunction
+
+  function automatic string command_order(bit [127:0] named[3], string letters[3]);
+    string order;
+    order = "";
+    foreach (commands_seen[i]) begin
+      string letter;
+      letter = $sformatf("%032h", commands_seen[i]);
+      foreach (named[k]) if (commands_seen[i] == named[k]) letter = letters[k];
+      order = order == "" ? letter : {order, " ", letter};
+    end
+    return order == "" ? "none" : order;
+  endfunction
+
+  // LATE PUT BEHIND A LONG WALK
+  // Six list appends wait behind a walk of 200 entries. The put to portal 0x0011 comes 70 idle cycles after the last
+  // of them, so it must see the catch-all entry 210.
+  task automatic test_late_put_walk();
+    longint start;
+    longint last_append;
+    longint late;
+    bit [31:0] walk_tag;
+    bit [31:0] late_tag;
+    long_list(1, 0);
+    settle();
+    start_recording();
+
+    walk_tag = take_tag();
+    send_header(make_header(portal_of(1, 0), 64'h0, 32'd64, walk_tag), start);
+
+    until_cycle(start + 6);
+    for (int entry = 200; entry < 205; entry++)
+      list_entry(1, 1, entry, 1'b1, random_match(), 64'd0, 48'(random_match()), 32'h0000_1000);
+    list_entry(1, 2, 210, 1'b0, random_match(), 64'hffff_ffff_ffff_ffff, 48'h2000, 32'h0010_0000);
+    appends_taken();
+    last_append = app_cycle_last;
+    if (verbose) $display("walk put at cycle %0d, appends up to cycle %0d", start, last_append);
+
+    until_cycle(last_append + 69);
+    late_tag = take_tag();
+    send_header(make_header(portal_of(1, 2), random_match(), 32'd4, late_tag), late);
+    if (late - last_append <= ORDER_CYCLES)
+      fail($sformatf("late put taken %0d cycles after the last append", late - last_append));
+    drain(2000);
+
+    expect_result("walk of 200 entries", walk_tag, make_result(48'd0, 32'd64, walk_tag, RES_NO_MATCH, 8'd0, 1'b0, 3'd1));
+    expect_result("put 70 idle cycles after the appends", late_tag,
+                  make_result(48'h2000, 32'd4, late_tag, RES_OK, 8'd210, 1'b0, 3'd1));
+    record_outputs = 0;
+  endtask
+
+  // LATE PUT WITH RESULTS HELD
+  // Fourteen puts to empty lists fill the result path while res_ready is low, so the five appends wait for the walk.
+  // The put after 300 idle cycles must see the catch-all entry 14. Earlier puts to context 2 may take it in either
+  // order, so their lengths are added to the expected address.
+  task automatic test_late_put_held();
+    longint last_put;
+    longint last_append;
+    longint late;
+    bit [31:0] late_tag;
+    bit [47:0] address;
+    res_ready_percent = 0;
+    start_recording();
+
+    for (int i = 0; i < 14; i++) put(0, i % 3, 64'h0, 32'd64);
+    while (stim.headers.size() > 0 || hdr_valid === 1'b1) @(negedge clk);
+    last_put = hdr_cycle_last;
+
+    until_cycle(last_put + 58);
+    list_entry(0, 0, 10, 1'b0, 64'hffff, 64'd0, 48'h5000, 32'h0010_0000);
+    list_entry(0, 0, 11, 1'b1, 64'hffff, 64'd0, 48'h6000, 32'h0010_0000);
+    list_entry(0, 1, 12, 1'b0, 64'hffff, 64'd0, 48'h7000, 32'h0010_0000);
+    list_entry(0, 1, 13, 1'b1, 64'hffff, 64'd0, 48'h8000, 32'h0010_0000);
+    list_entry(0, 2, 14, 1'b0, random_match(), 64'hffff_ffff_ffff_ffff, 48'h1000, 32'h0010_0000);
+    appends_taken();
+    last_append = app_cycle_last;
+
+    until_cycle(last_append + 299);
+    late_tag = take_tag();
+    send_header(make_header(portal_of(0, 2), random_match(), 32'd4, late_tag), late);
+    if (verbose) $display("puts up to cycle %0d, appends up to cycle %0d, late put at cycle %0d", last_put, last_append, late);
+    cycles(100);
+    res_ready_percent = 100;
+    drain(2000);
+
+    address = 48'h1000;
+    foreach (results_seen[i]) begin
+      if (results_seen[i][111:80] != late_tag && results_seen[i][115:112] == RES_OK && results_seen[i][123:116] == 8'd14)
+        address += {16'd0, results_seen[i][79:48]};
+    end
+    if (results_seen.size() != 15) fail($sformatf("%0d results for 15 puts", results_seen.size()));
+    expect_result("put 300 idle cycles after the appends", late_tag, make_result(address, 32'd4, late_tag, RES_OK, 8'd14, 1'b0, 3'd0));
+    record_outputs = 0;
+  endtask
+
+  // TRIGGER ORDER BEHIND A HELD LIST APPEND
+  // Counter 9 of slice 3 holds P and N. The list append waits behind held results, and trigger X goes in behind P
+  // 200 idle cycles before the event, so the event must fire P, X and N in that order.
+  task automatic test_trigger_order_held();
+    bit [26:0] base;
+    bit [127:0] named[3];
+    string letters[3] = '{"P", "X", "N"};
+    string order;
+    longint last_put;
+    base = 27'd1000;
+    named[0] = visible_command();
+    named[1] = visible_command();
+    named[2] = visible_command();
+    counter_set(3, 9, base);
+    settle();
+    trigger(3, 9, 70, 0, 1'b1, base + 27'd10, named[0]);
+    trigger(3, 9, 71, 70, 1'b0, base + 27'd30, named[2]);
+    settle();
+    start_recording();
+
+    res_ready_percent = 0;
+    for (int i = 0; i < 14; i++) put(3, i % 3, 64'h0, 32'd64);
+    while (stim.headers.size() > 0 || hdr_valid === 1'b1) @(negedge clk);
+    last_put = hdr_cycle_last;
+
+    until_cycle(last_put + 58);
+    list_entry(3, 0, 30, 1'b0, 64'hffff, 64'd0, 48'h3000, 32'h0010_0000);
+    trigger(3, 9, 72, 70, 1'b0, base + 27'd20, named[1]);
+    appends_taken();
+
+    until_cycle(app_cycle_last + 199);
+    count_event(3, 9, 27'd35);
+    while (stim.events.size() > 0 || ev_valid === 1'b1) @(negedge clk);
+    if (ev_cycle_last - app_cycle_last <= ORDER_CYCLES)
+      fail($sformatf("event taken %0d cycles after the trigger append", ev_cycle_last - app_cycle_last));
+    cycles(300);
+    order = command_order(named, letters);
+    if (order != "P X N") fail($sformatf("commands of counter 3:9 within 300 cycles of the event: %s, expected P X N", order));
+
+    res_ready_percent = 100;
+    cycles(300);
+    order = command_order(named, letters);
+    if (order != "P X N") fail($sformatf("commands of counter 3:9 left as %s, expected P X N", order));
+    record_outputs = 0;
+  endtask
+
+  // COUNTER SET BEHIND A LONG WALK
+  // The list append waits for a walk of 200 entries, and the counter set behind it comes 70 idle cycles before an
+  // event of 2. The set must be applied first, so trigger 80 fires once, at a count of 1012.
+  task automatic test_counter_set_walk();
+    bit [26:0] base;
+    bit [127:0] fired;
+    longint start;
+    int seen;
+    base = 27'd1000;
+    fired = visible_command();
+    long_list(2, 0);
+    counter_set(2, 9, base);
+    settle();
+    trigger(2, 9, 80, 0, 1'b1, base + 27'd12, fired);
+    settle();
+    start_recording();
+
+    send_header(make_header(portal_of(2, 0), 64'h0, 32'd64, take_tag()), start);
+    until_cycle(start + 6);
+    list_entry(2, 1, 200, 1'b1, random_match(), 64'd0, 48'h4000, 32'h0000_1000);
+    counter_set(2, 9, base + 27'd10);
+    appends_taken();
+    if (verbose) $display("walk put at cycle %0d, counter set at cycle %0d", start, app_cycle_last);
+
+    until_cycle(app_cycle_last + 69);
+    count_event(2, 9, 27'd2);
+    while (stim.events.size() > 0 || ev_valid === 1'b1) @(negedge clk);
+    if (ev_cycle_last - app_cycle_last <= ORDER_CYCLES)
+      fail($sformatf("event taken %0d cycles after the counter set", ev_cycle_last - app_cycle_last));
+    cycles(400);
+    seen = 0;
+    foreach (commands_seen[i]) if (commands_seen[i] == fired) seen++;
+    if (seen == 0)
+      fail($sformatf("trigger 80 of counter 2:9 (threshold %0d) did not fire after the set to %0d and the event of 2",
+                     base + 27'd12, base + 27'd10));
+    else if (seen != 1 || commands_seen.size() != 1)
+      fail($sformatf("%0d commands seen, %0d of them trigger 80, expected trigger 80 alone and once", commands_seen.size(), seen));
+    record_outputs = 0;
+  endtask
+
+  // STATE OF A LIST EMPTIED BY A USE-ONCE HIT
+  task automatic test_emptied_list_state();
+    bit [63:0] match;
+    match = random_match();
+    list_entry(4, 5, 8'h16, 1'b1, match, 64'd0, 48'h9000, 32'h0000_1000);
+    settle();
+    ring_check(1'b1, 4, REG_CTX_INDEX, 32'd5);
+    ring_expect(4, REG_CTX_STATE, 1'b0, 32'h0003_1616);
+    ring_run();
+
+    put(4, 5, match, 32'd64);
+    drain(1000);
+    settle();
+    ring_expect(4, REG_CTX_STATE, 1'b0, 32'h0002_1616);
+    ring_run();
   endtask
 
 endmodule
