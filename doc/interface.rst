@@ -209,7 +209,7 @@ when the counter slot does not hold a counter, or when the threshold would be
 out of order: behind predecessor ``P`` it needs ``P.threshold <= T`` and, where
 ``P`` has a successor ``N``, ``T <= N.threshold``; at the head it needs
 ``T <= head threshold`` where the counter has a head. When the named
-predecessor slot no longer holds a trigger (it has fired, so its slot is free),
+predecessor slot holds no trigger (it has fired, or it is free or a counter),
 the append is taken as an insertion at the head, with the same check. A
 refused append changes nothing and adds one to ``ERR_APPEND``. An append of
 any other kind is refused the same way.
@@ -342,16 +342,17 @@ bits.
 
 A request travels until its node serves it, and the node replaces it with the
 response in the same place in the flit stream. Flits keep their order.
-A request to node 9 to 15 leaves the ring unchanged, as a request. The ring
-master keeps the next request until the response to the last one has arrived,
-so at most one access is open at a time.
+A request to node 9 to 15 leaves the ring unchanged, as a request. A flit
+with ``response`` set passes every node unchanged. The ring master keeps the
+next request until the response to the last one has arrived, so at most one
+access is open at a time.
 
 A response has ``error`` set when the address is not a register, when a write
-names a read-only register, when ``MEM_READ`` names memory 5 to 7, or when the
-node's core side is in reset. It then carries zero data. A write response
-returns the written data. Reading the write-only ``MEM_READ`` returns zero
-without an error. Counts are 32 bits and wrap, and a write in the same cycle
-as a counted event gives the written value plus one.
+names a read-only register, when ``MEM_READ`` names memory 5 to 7 (``MEM_DATA``
+is then unchanged), or when the node's core side is in reset. It then carries
+zero data. A write response returns the written data. Reading the write-only
+``MEM_READ`` returns zero without an error. Counts are 32 bits and wrap, and a
+write in the same cycle as a counted event gives the written value plus one.
 
 .. list-table:: Slice registers (node = slice number)
    :header-rows: 1
@@ -389,7 +390,7 @@ as a counted event gives the written value plus one.
      - ``CTX_STATE``
      - RO
      - bits 7:0 head, 15:8 tail, 16 list valid, 17 tail is use-once; an
-       empty list keeps its last head and tail, and a context from
+       empty list keeps its last head, tail and bit 17, and a context from
        ``NUM_CTX`` up reads zero
    * - 0x010
      - ``MEM_INDEX``
@@ -432,9 +433,14 @@ as a counted event gives the written value plus one.
      - RW
      - counter-increment commands sent back as events, modulo 2\ :sup:`32`
 
+Bits that the tables do not name read zero, and ``CTX_INDEX`` and
+``MEM_INDEX`` keep only their named bits.
+
 A write of ``0x011`` passes through the owning pipeline in order with the
 slice's other work, so it sees every put, append and event that the pipeline
-took before it. Counts and ``CTX_STATE`` are read as they stand when the
+took before it. A ``MEM_READ`` of memory 0 to 2 waits while ``res_ready`` holds
+the walk, and the slice takes no other ring access until it has finished, even
+after a ring reset. Counts and ``CTX_STATE`` are read as they stand when the
 access reaches the core side.
 
 Memory words
@@ -466,13 +472,15 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` can be asserted at any time and must be held low
-for at least four cycles of their own clock.
+for at least four cycles of their own clock. The core runs, and leaves a core
+reset, with ``ring_clk`` stopped. Ring accesses wait until ``ring_clk`` runs.
 
 Core reset alone:
 
 - clears every portal context, in-use bit, slot kind, pending fire, error
-  count, FIFO, credit and the issue queue. Memory contents are kept but are
-  unreachable, since every list and counter is gone;
+  count, FIFO and credit, the issue queue, ``CTX_INDEX``, ``MEM_INDEX`` and
+  ``LOOPBACK``. Memory contents are kept but are unreachable, since every list
+  and counter is gone;
 - ``hdr_ready``, ``ev_ready`` and ``app_ready`` are low from the second rising
   edge of ``clk`` after ``rst_n`` falls until at most 64 cycles after it
   rises. A transfer on the first two edges counts as one before the reset;
@@ -481,10 +489,15 @@ Core reset alone:
   edge of ``clk`` after ``rst_n`` falls until new work produces them;
 - a ring access to a slice or the top while its core side is in reset, or
   whose core-side access the reset cut off, gets a response with ``error``
-  set. The ring keeps running. The reset indication crosses through two
-  synchronizers each way, so an access that reaches the node within about
-  four ``ring_clk`` cycles after ``rst_n`` rises can still get the error, and
-  the ring master repeats it.
+  set, and the ring master repeats it. The ring keeps running. A request moves
+  one stage per ``ring_clk`` cycle and the reset indication crosses two
+  synchronizers each way, so the window depends on the node. With F and R the
+  times at which ``rst_n`` falls and rises, T the ``ring_clk`` period and k the
+  slice number (-1 for the top, whose stage comes first), an access taken at
+  ``ring_i`` between F - (k + 1)T and R - kT always gets the error. One taken
+  after both F + (5 - k)T and R + (2 - k)T never does, if ``rst_n`` was high
+  for at least 6T before it fell. The bound from F matters only for a reset
+  shorter than 3T.
 
 Ring reset alone:
 
@@ -507,19 +520,30 @@ The engine applies every request atomically, in one order per slice, and each
 request sees the state that the earlier ones left.
 
 - Puts to one slice are applied in the order of their transfers at
-  ``hdr_*``. So are appends at ``app_*``, external events at ``ev_*``, and
-  loopback events, each lane in its own order.
+  ``hdr_*``. External events at ``ev_*`` and loopback events are each applied
+  in their own order. List appends at ``app_*`` are applied in the order of
+  their transfers among themselves, and trigger appends and counter sets in
+  the order of their transfers among themselves, so a trigger append or
+  counter set can be applied ahead of a list append accepted before it.
 - A put and an append to one slice are applied in either order unless the
   append was accepted at least 64 cycles before the put with ``app_*`` and
   ``hdr_*`` otherwise idle for that slice, in which case the append comes
   first. A put never sees a half-made list. Software that must see an append
   in effect reads ``CTX_STATE`` of the portal.
-- An external event, a loopback event and a trigger append or counter set on
-  one counter are applied in either order, under the same 64-cycle rule.
-  Under the window rule for counts and thresholds above, every order gives
-  the same set of fired commands in the end, since the threshold check
-  follows every change. A trigger append that names a predecessor that has
-  fired is inserted at the head.
+- An external event and a trigger append or counter set on one counter are
+  applied in either order unless the append was accepted at least 64 cycles
+  before the event with ``app_*`` and ``ev_*`` otherwise idle for that slice,
+  in which case the append comes first. A loopback event and an append are
+  applied in either order. Under the window rule for counts and thresholds
+  above, every order of events and trigger appends gives the same set of
+  fired commands in the end, since the threshold check follows every change.
+  A counter set racing an event on its counter can give either outcome. A
+  trigger append that names a predecessor that has fired is inserted at the
+  head.
+- A request is applied within 64 cycles of its transfer. The bound leaves out
+  cycles in which a result or command waits at ``res_*`` or ``cmd_*`` with
+  its ready low, walk steps beyond the head of a list, and the time taken by
+  requests accepted before it.
 - Two puts that hit one persistent entry get consecutive offsets, in order,
   however close they are.
 - A put whose match unlinks a use-once entry is followed by puts to that

@@ -169,7 +169,9 @@ Slice pipeline
 --------------
 
 Latencies are counted in rising edges of ``clk``. Edge 0 is the edge that
-transfers a header or event at the top's port.
+transfers a header or event at the top's port, and the count ends at the edge
+after which ``res_valid`` or ``cmd_valid`` is first high with its result or
+command.
 
 .. list-table:: Latency plan
    :header-rows: 1
@@ -268,9 +270,11 @@ Slice units
    * - unit
      - job
    * - ``slice_in``
-     - input FIFOs (4 entries) for headers, external events, loopback events
-       and appends; one credit pulse to the top for each entry that leaves,
-       and four after reset
+     - input FIFOs (4 entries) for headers, external events, loopback events,
+       list appends and the other appends, the two append FIFOs under the
+       append lane's four credits; one credit pulse to the top for each entry
+       that leaves, and four after reset; holds a put until the list appends
+       that reached the slice before it, or with it, have been applied
    * - ``ctx_table``
      - ``NUM_CTX`` contexts in flip-flops: head, tail, list valid, tail
        use-once
@@ -284,8 +288,9 @@ Slice units
      - owns ``u_ct`` and ``u_tc``; events, fires, trigger appends, counter
        sets, slot kinds and pending bits, issue-queue credits
    * - ``append_unit``
-     - decodes appends and passes list appends to ``walk`` and the rest to
-       ``ctr_engine``; refuses unknown kinds
+     - one stage for list appends to ``walk`` and one for trigger appends and
+       counter sets to ``ctr_engine``; refuses unknown kinds and out-of-range
+       indices
    * - ``slice_out``
      - result FIFO and output credits, command output register
    * - ``ring_node``
@@ -307,7 +312,9 @@ Top units
    * - ``hub_in``
      - skid registers on the three input links, steering by index bits 2:0,
        credit counters per slice and lane, ready low until the slices have
-       returned their first credits after reset
+       returned their first credits after reset; on the append lane, list
+       appends that leave a credit for the other kinds, and a put held while a
+       list append to its slice stays in the skid
    * - ``spine_station``
      - eastbound repeat registers and westbound merge, one for the far half
        of the south leg (slices 3 to 5) and one for the near half at the hub
@@ -325,14 +332,21 @@ Top units
        registered fan-out of each to the slices
 
 The link from the top to a slice is credit based: ``valid`` and ``data`` with
-a ``credit`` pulse back for each freed FIFO entry. Results and commands go the
+a ``credit`` pulse back for each freed FIFO entry. The top sends a list
+append only while it holds two or more of the slice's append credits, and a
+trigger append or counter set in the skid's spare register goes ahead of a
+list append that waits at its head. So neither kind of append waits for the
+other's pipeline, and a list append held by the walk never holds back a
+counter request. A put leaves the hub no earlier than a list append to its
+slice accepted before it, both take the same number of registers to the
+slice, and the slice applies the list append first. Results and commands go the
 other way under credits that the top returns. A slice holds no output credit
 after reset until the top sends them. The top gives each slice two result
 credits, one for each place of its input buffer at the first merge, and two
 command credits, one for each of the slice's places in the issue queue. A
-slice can count up to 15 result credits. Every top-to-slice and slice-to-top
-path runs from a register to a register, apart from the ring's ready, which
-runs on the 5 ns ring clock.
+slice can count up to 15 result credits and 7 command credits. Every
+top-to-slice and slice-to-top path runs from a register to a register, apart
+from the ring's ready, which runs on the 5 ns ring clock.
 
 The issue queue holds 16 commands, and a credit returns when a command leaves
 that storage for the output register, so a command waiting at ``cmd_*`` is a
@@ -503,3 +517,15 @@ Changes since freeze:
        unpacked array was synthesized as a memory and reshaped, so 197 RTL
        registers had no partner and 722 registers that they steer compared
        unequal
+   * - ``d2707e0``
+     - ``slice_in`` splits appends into a list FIFO and a counter FIFO and
+       holds a put behind earlier list appends; ``append_unit`` has a stage
+       for each kind; ``hub_in`` keeps a slice's last append credit from list
+       appends, lets a counter request pass a held list append and holds a put
+       behind a list append to its slice; ``walk`` keeps the head of a list
+       that an unlink empties
+     - bench runs ``late_put_walk``, ``late_put_held``, ``counter_set_walk``,
+       ``trigger_order_held`` and ``emptied_list_state`` failed: a put, or an
+       event, overtook an append accepted more than 64 idle cycles before it
+       whenever the walk was held, and ``CTX_STATE`` of an emptied list read
+       head 0

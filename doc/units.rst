@@ -25,11 +25,18 @@ parameter ``NUM_CTX`` (default 32) is passed from ``mle_slice`` to ``walk``,
    * - ``hdr_q_valid``, ``hdr_q_data[191:0]``, ``hdr_q_ready``
      - ``walk``
    * - ``app_q_valid``, ``app_q_data[271:0]``, ``app_q_ready``
-     - ``append_unit``
+     - ``append_unit`` (list appends)
+   * - ``cap_q_valid``, ``cap_q_data[271:0]``, ``cap_q_ready``
+     - ``append_unit`` (trigger appends, counter sets and unknown kinds)
    * - ``ev_q_valid``, ``ev_q_data[47:0]``, ``ev_q_ready``
      - ``ctr_engine``
    * - ``lev_q_valid``, ``lev_q_data[47:0]``, ``lev_q_ready``
      - ``ctr_engine``
+
+``hdr_q_valid`` stays low while a list append that reached the slice before
+the head put, or in the same cycle, has not been applied. ``append_unit``
+pulses ``list_done`` back to ``slice_in`` when the oldest list append leaves
+(taken or refused by ``walk``, or refused for its context index).
 
 .. list-table:: List appends, ``append_unit`` to ``walk``
    :header-rows: 1
