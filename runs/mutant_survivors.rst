@@ -122,6 +122,71 @@ Survivors left
   access is open then, and a waiting access gets the error response in both
   cases.
 
+After the ordering change
+-------------------------
+
+The function checks were run again on commit ``d2707e0`` (the change that
+splits the slice's append FIFO, holds puts behind earlier list appends and
+keeps a slice's last append credit from list appends). The draw depends on
+the netlist, so its numbers differ from the first run's.
+
+Slice, all draw 26 of 30 caught, control 19 of 20 (lines 98.90%, branches
+98.88%)::
+
+    survivor 1 (all): rtl/ring_node.sv:274: '!ring_rst_n' inverted, in the logic of u_ring.core_reset_ack
+    survivor 2 (all): rtl/slice_in.sv:197: 'lists_ahead[entry] <= '0' inverted, in the logic of u_slice_in.lists_ahead
+    survivor 8 (all): rtl/desc_update.sv:152: u_desc.accept_write stuck at 1 in 'finish_hit || accept_write', in the logic of u_desc.last_valid
+    survivor 20 (all): rtl/ctx_table.sv:43: bit 5 of 'contexts[lookup_index]' stuck at 1, in the logic of u_walk.u_ctx.lookup_state
+    survivor 102 (control): rtl/ring_node.sv:296: the value after 'if (rst_n && core_reset_ack_sync && !req_sync) begin' stuck at 0, in the logic of u_ring.core_ind_down
+
+Survivors 1, 8 and 102 are the first run's 1, 7 and 100 (reasons above).
+The two new ones were read in the RTL and no legal stimulus was found:
+
+- Slice 2. ``lists_ahead`` of a header entry is loaded whenever a put is
+  written into that entry, and it reaches the walk only through
+  ``head_clear``, which is read only while the FIFO holds the entry. After
+  reset every entry is written before it is read, so its reset value is
+  never seen.
+- Slice 20. The inverted bit 5 of the lookup index only changes lookups of
+  contexts 32 to 63. A put to such a context is refused as a bad portal
+  without reading the list, and a list append to one is refused in
+  ``append_unit``, so the looked-up value is never used.
+
+
+Top, first run on ``d2707e0``: all draw 26 of 30 caught, control 18 of 20,
+with four survivors::
+
+    survivor 13 (all): rtl/mle_icg.sv:9: ...clk inverted at pin CLK of u_issue_queue.g_entry[2].u_icg.u_icg
+    survivor 31 (all): rtl/slice_in.sv:140: bit 0 of a constant inverted in 'owed[lane]', in the logic of u_slice3.u_slice_in.credit
+    survivor 103 (control): rtl/slice_in.sv:136: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_slice2.u_slice_in.owed
+    survivor 106 (control): rtl/append_unit.sv:66: u_slice2.u_append.list_bad stuck at 0 in 'list_bad && !cap_good', in the logic of u_slice2.u_append.cap_q_ready
+
+Mutant 103 gates the decrement of slice 2's loopback-lane backlog, so the
+slice returns a loopback credit every cycle, the top's credit count wraps
+and loopback events are dropped at the full FIFO. Mutant 106 lets a refused
+list append and a refused trigger append or counter set be taken in the
+same cycle, so ``ERR_APPEND`` counts them once. The testbench gained, in the
+grouped run after ``append_race``:
+
+- ``refusal_pair``: on every slice, a refused list append queued behind a
+  list append that waits for a 64-entry walk, and a refused counter-side
+  append (unknown kind, trigger slot or counter beyond 255 in turn) sent 60
+  to 72 cycles after the put, one offset a step; ``ERR_APPEND`` is read
+  after each step (the mutant counts one short at offset 66);
+- ``loopback_flood``: for each slice, with ``cmd_ready`` low, every slice
+  fires four increments of one counter in it (``IQ_LEVEL`` reads 16), and
+  ``cmd_ready`` then rises, so the loopbacks arrive faster than the counter
+  engine takes them; a trigger at the full count must fire, and the counter
+  word must match the model.
+
+With them (``--only design,bench,mutants``) the top caught 29 of 30 and 20
+of 20, and every bench run passed. Survivor 13 is the first run's 12 (reason
+below). ``refusal_pair`` depends on the pipeline's timing to make the two
+refusals meet: if the pipeline changes it still passes but may no longer
+hit the same cycle. ``loopback_flood`` builds its burst behind a command held
+at the head of the issue queue, an order that the interface does not state;
+its check of the final count holds either way.
+
 What was not checked
 --------------------
 

@@ -122,6 +122,7 @@ module mle_top_tb;
 
   // latency and throughput
   longint hdr_cycle_last;
+  longint hdr_cycle_of[NUM_SLICES];   // last put taken for each slice
   longint ev_cycle_last;
   longint res_rise_cycle;
   longint cmd_rise_cycle;
@@ -148,6 +149,10 @@ module mle_top_tb;
   bit [7:0] work_last_slot[NUM_SLICES][4];
   bit [127:0] work_last_command[NUM_SLICES][4];
   bit [26:0] work_last_threshold[NUM_SLICES][4];
+
+  // refused append sweep, in cycles after the put
+  localparam int REFUSAL_FIRST = 60;
+  localparam int REFUSAL_STEPS = 13;
 
   // outputs kept for the ordering tests
   bit record_outputs;
@@ -276,6 +281,7 @@ module mle_top_tb;
     service_kind = 0;
     service_limit = 0;
     hdr_cycle_last = 0;
+    foreach (hdr_cycle_of[s]) hdr_cycle_of[s] = 0;
     ev_cycle_last = 0;
     res_rise_cycle = 0;
     cmd_rise_cycle = 0;
@@ -356,6 +362,8 @@ module mle_top_tb;
         "trigger_order_held": test_trigger_order_held();
         "counter_set_walk": test_counter_set_walk();
         "emptied_list_state": test_emptied_list_state();
+        "refusal_pair": test_refusal_pair();
+        "loopback_flood": test_loopback_flood();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       settle();
@@ -461,6 +469,7 @@ module mle_top_tb;
     if (hdr_valid === 1'b1 && hdr_ready === 1'b1) begin
       board.header_sent(int'(hdr_data[2:0]), hdr_data, cycle);
       hdr_cycle_last = cycle;
+      hdr_cycle_of[hdr_data[2:0]] = cycle;
       if (cycle >= window_start && cycle < window_end) window_puts++;
     end
     if (hdr_valid === 1'b1 && hdr_ready !== 1'b1) hdr_stalled = 1;
@@ -2133,6 +2142,87 @@ module mle_top_tb;
     settle();
     ring_expect(4, REG_CTX_STATE, 1'b0, 32'h0002_1616);
     ring_run();
+  endtask
+
+  // TWO REFUSALS IN ONE CYCLE
+  // In every slice a valid list append waits for a walk of 64 entries, with a list append to a context beyond NUM_CTX
+  // queued behind it. A refused trigger append, counter set or unknown kind follows at a sweep of offsets from the
+  // put, so that in one step it reaches the slice as the refused list append is taken. ERR_APPEND must count both.
+  task automatic test_refusal_pair();
+    bit [271:0] refused;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int entry = 0; entry < 64; entry++)
+        list_entry(s, 0, entry, 1'b0, 64'h1, 64'd0, 48'(random_match()), 32'h0010_0000);
+      ring_check(1'b1, s, REG_ERR_APPEND, random_word());
+    end
+    settle();
+    ring_run();
+
+    for (int step = 0; step < REFUSAL_STEPS; step++) begin
+      if (verbose) $display("refusal step %0d at cycle %0d, refusals %0d cycles after the put", step, cycle, REFUSAL_FIRST + step);
+      for (int s = 0; s < NUM_SLICES; s++) put(s, 0, 64'h0, 32'd64);
+      while (stim.headers.size() > 0 || hdr_valid === 1'b1) @(negedge clk);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        list_entry(s, 1, 64 + step, 1'b0, random_match(), 64'd0, 48'(random_match()), 32'h0000_1000);
+        list_entry(s, NUM_CTX + random_below(8192 - NUM_CTX), 200 + step, 1'b0, random_match(), 64'd0, 48'd0, 32'd64);
+      end
+
+      // counter-side refusals in turn: unknown kind, trigger append or counter set beyond slot 255
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        until_cycle(hdr_cycle_of[s] + REFUSAL_FIRST + step);
+        case ((step + s) % 3)
+          0: begin
+            refused = make_counter_set(counter_of(s, 20), 27'(random_word()));
+            refused[63:60] = 4'(4 + random_below(12));
+          end
+          1: refused = make_trigger_append(counter_of(s, SLOTS + random_below(8192 - SLOTS)), 8'd30, 8'd0, 1'b1, 27'd5,
+                                           visible_command());
+          default: refused = make_counter_set(counter_of(s, SLOTS + random_below(8192 - SLOTS)), 27'd9);
+        endcase
+        stim.appends.push_back(refused);
+      end
+      settle();
+      for (int s = 0; s < NUM_SLICES; s++) ring_check(1'b0, s, REG_ERR_APPEND, 0);
+      ring_run();
+    end
+  endtask
+
+  // LOOPBACK BURST INTO ONE SLICE
+  // Two commands of the blocking slice stay at cmd_* and at the head of the issue queue while every slice fires
+  // increments of counter 90 in the target, so the queue fills with them. Once cmd_ready rises they leave one a
+  // cycle, faster than the target's counter engine takes them, and its loopback credits must hold back the rest.
+  // A trigger at the full count and the counter word show any that were lost.
+  task automatic test_loopback_flood();
+    for (int target = 0; target < NUM_SLICES; target++) begin
+      int blocker;
+      blocker = (target + 1) % NUM_SLICES;
+      counter_set(target, 90, 27'd0);
+      counter_set(blocker, 99, 27'd0);
+      for (int s = 0; s < NUM_SLICES; s++) counter_set(s, 91, 27'd0);
+      settle();
+      trigger(target, 90, 120, 0, 1'b1, 27'(NUM_SLICES * 4), visible_command());
+      trigger(blocker, 99, 100, 0, 1'b1, 27'd1, visible_command());
+      trigger(blocker, 99, 101, 100, 1'b0, 27'd1, visible_command());
+      for (int s = 0; s < NUM_SLICES; s++)
+        for (int i = 0; i < 4; i++)
+          trigger(s, 91, 92 + i, 91 + i, i == 0, 27'(1 + i), increment_command(target, 90, 27'd1));
+      settle();
+
+      // queue filled behind the held commands
+      cmd_ready_percent = 0;
+      count_event(blocker, 99, 27'd1);
+      cycles(40);
+      for (int s = 0; s < NUM_SLICES; s++) count_event(s, 91, 27'd4);
+      cycles(80);
+      ring_expect(NODE_TOP, REG_IQ_LEVEL, 1'b0, 32'(IQ_DEPTH));
+      ring_run();
+
+      // burst
+      cmd_ready_percent = 100;
+      settle();
+      ring_memory(target, MEM_COUNTER, 90);
+      ring_run();
+    end
   endtask
 
 endmodule
