@@ -153,7 +153,7 @@ The two new ones were read in the RTL and no legal stimulus was found:
   ``append_unit``, so the looked-up value is never used.
 
 
-Top, first run on ``d2707e0``: all draw 26 of 30 caught, control 18 of 20,
+Top, first run on ``d2707e0``: all draw 28 of 30 caught, control 18 of 20 (lines 99.20%, branches 98.98%),
 with four survivors::
 
     survivor 13 (all): rtl/mle_icg.sv:9: ...clk inverted at pin CLK of u_issue_queue.g_entry[2].u_icg.u_icg
