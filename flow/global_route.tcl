@@ -6,6 +6,11 @@ source flow/${design}_route.tcl
 read_db $out_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+# A level may cap the fanout that the repair after global route leaves on a
+# net (route_max_fanout).
+if {[info exists route_max_fanout]} {
+  set_max_fanout $route_max_fanout [current_design]
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
