@@ -90,9 +90,21 @@ proc endpoint_object {endpoint} {
   return [get_pins $name]
 }
 
+# An endpoint can have a path in more than one group (a register path and a
+# max-delay crossing), one path end each, in no fixed order, so the worst one
+# is taken.
+proc worst_path_end {endpoint min_max corner} {
+  set worst ""
+  foreach path_end [find_timing_paths -to [endpoint_object $endpoint] -path_delay $min_max -scenes $corner] {
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
 proc endpoint_slack {endpoint min_max corner} {
-  set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $min_max -scenes $corner] 0]
-  return [sta::time_sta_ui [$path_end slack]]
+  return [sta::time_sta_ui [[worst_path_end $endpoint $min_max $corner] slack]]
 }
 
 proc instance_slack {inst_name min_max} {
@@ -109,7 +121,7 @@ proc instance_slack {inst_name min_max} {
 # Each cell of the worst path to the endpoint, with its delay, less the
 # startpoint's own cell.
 proc path_stages {endpoint min_max corner} {
-  set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $min_max -scenes $corner] 0]
+  set path_end [worst_path_end $endpoint $min_max $corner]
   set pins [lreverse [[$path_end path] pins]]
   set start_inst ""
   if {![[lindex $pins 0] is_top_level_port]} {
@@ -223,6 +235,51 @@ foreach endpoint [failing_endpoints min ff $hold_margin] {
     }
   }
   puts [format "hold at %s: %.1f ps after VT swaps" [lindex $endpoint 0] [endpoint_slack $endpoint min ff]]
+}
+
+# SLEW
+# A pin over its transition limit gets its net's driver one VT faster, where
+# the hold slack through the driver stays above the hold margin.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string trim $line] ni {"" "max slew"} && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+              && ![regexp {^-+$} $line]} {
+      error "slew report: unparsed line '$line'"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+foreach pin_name [slew_violators] {
+  set driver ""
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]]] {
+    if {[$pin is_driver] && ![$pin is_top_level_port]} {
+      set driver [get_full_name [$pin instance]]
+    }
+  }
+  while {$driver ne "" && [set faster [vt_variant $driver 1]] ne ""} {
+    set original [get_property [get_cells $driver] ref_name]
+    set hold_slack [instance_slack $driver min]
+    swap_cell $driver $faster
+    if {[instance_slack $driver min] < $hold_margin && [instance_slack $driver min] < $hold_slack} {
+      replace_cell $driver $original
+      break
+    }
+    if {$pin_name ni [slew_violators]} {
+      break
+    }
+  }
+  if {$driver eq ""} {
+    puts "slew at $pin_name: driven by a port, left as it is"
+    continue
+  }
+  puts "slew at $pin_name: driver $driver is [get_property [get_cells $driver] ref_name], [expr {$pin_name in [slew_violators] ? {still over} : {within}}] its limit"
 }
 
 # SWAPS
