@@ -14,76 +14,64 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 ![mle_top, tenth build, final database (detailed route after its first iteration)](runs/mle_top_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
-`3e47935`; the one change since, with its reason, is listed under *RTL
-freeze* in the specification.
+`3e47935`; the two changes since, each with its reason, are listed under
+*RTL freeze* in the specification. The second (`d2707e0`) keeps puts and
+counter events from overtaking appends accepted long before them, and the
+twelfth build (run record *Twelfth build of both levels*) lays both levels
+out again on it.
 
-The slice's third build (run record *Third build of both levels*) is routed
-clean, and a timing ECO by threshold-voltage swaps on its routed database
-closes its last setup misses. With M5 straps twice as dense as before, its
-static IR drop is 0.18% (VDD) and 0.19% (VSS) against 0.5%. **`signoff`
-passes on the slice (SIGNOFF PASS, 27 checks)**, with +13.6 ps of setup and
-+3.2 ps of hold; `signoff/pending` has no slice row left. The slice was
-built again from synthesis in the sixth, eighth, ninth and tenth builds
-with the same figures, and whole sign-off runs on the eighth, ninth and
-tenth builds' slice passed again.
+The twelfth build (run record *Twelfth build of both levels*) is the
+latest of both levels, made by `make` from an empty build folder on the
+RTL of `d2707e0`, with no ECO of an earlier layout. The slice routed
+clean, and after two flow fixes found on its first pass (a fanout cap of
+16 in its repair after global route, `5ad79bb`, and an ECO that repairs an
+endpoint's worst path end and a pin over its transition limit, `1f1e283`)
+a whole `signoff run signoff/mle_slice.toml --record -j 4` passed 26 of its
+27 checks, with setup +4.3 ps and hold +9.2 ps at sign-off, static IR drop
+within its 0.5%, DRC, LVS, routing, equivalence and gate-level simulation
+passed. **Its RTL comparison (`rtl`) failed**: 386 of 6,395 registers'
+next states and 80 SRAM data inputs differ from the RTL, with 245 RTL
+registers that it matched to nothing, while equivalence between the
+synthesized and the final netlist and the bench on the final netlist
+passed in the same run. The cause has not been found, so the slice is not
+signed off on this RTL, and `signoff/pending` has a slice row again. The
+eleventh build's slice, on the frozen RTL, passed all 27 checks.
 
-The top's latest build, the tenth (run record *Tenth build of both
-levels*), was made by `make` from an empty build folder on a new machine
-on the ninth build's flow and reached a final database and GDS with the
-detailed route stopped after its first iteration: 24,416 routing
-violations, setup -569.6 ps (TNS -124,508.9 ps), hold -128.3 ps, 3,975
-slew and 29 capacitance violators in its final stage. Its global route
-differs again from the eighth and ninth builds' (overflow 1,033, against
-917 and 1,252). A stage repairs the top after its global route
-(`flow/route_repair.tcl`, `make top-repair`) and takes setup there from
--615.1 to -11.3 ps and hold to +10.0 ps, but the detailed route from its
-database does not converge (ninth build: 231,176 violations half way
-through its first iteration, against 12,176 from the global route alone),
-so the route still starts from the global route. A probe in the tenth
-build found the repair stage's box guides to be at least one cause: the
-same guides on the global route's database, with no new cell, gave 41,325
-violations at 20% against 6,657.
+The twelfth build's top was placed (+2.1 ps) and its clock tree built
+(+8.2 ps setup, +11.0 ps hold after 13,113 hold buffers) on the first
+pass of the slice's views; the slice's views were written again by the
+fixes above while the top's global route ran. Its global route had no
+overflow for the first time (setup -142.5 ps, hold -12.6 ps, 2,524,640 um
+of wire). Its detailed route, still stopped after its first iteration by
+the top's settings, and its final stage were running when this was
+written, and no sign-off check has run on the top. The eleventh build's
+top reached a final database with setup -658.6 ps, hold -119.6 ps and
+24,944 routing violations.
 
-The eighth build reached a final database and GDS by `make` on the flow of
-commit `34112bd`. Synthesis keeps the reset tree's registers apart, the global
-route assigns layers by resistance, the clock stage repairs the gate
-copies' test enables, and the top's M8 and M9 mesh is 12.5 um apart. The
-detailed route stopped after its first iteration (23,500 violations), and
-no repair follows the global route. Its final stage, with extracted
-parasitics, gives setup -584.6 ps (TNS -129,113.7 ps), hold -179.3 ps and
-4,014 pins over their slew or capacitance limit (seventh build -597.5 ps,
-TNS -334,543.0 ps, -102.1 ps and 4,554). The worst setup paths now run from
-the near station's merges through long, unrepaired select nets. No sign-off
-run has ended on this database: a whole run was stopped after 2 h 16 min,
-when its DRC had drawn 135 of 1,175 windows (about 13 hours in all at four
-jobs). Slack and electrical failed in it (setup -584.6 ps at SS, 3,987 slew
-pins); equiv, rtl, gatesim, parasitics, corners, power, placement, grid,
-macros, structure, coverage, bench and mutants passed; drc, routing, ir and
-lvs had not ended. Every failure stands in `signoff/pending`.
+Earlier builds' figures are in their run records and in the table *Runs*
+(`runs/runs.rst`). Every failure stands in `signoff/pending`.
 
 ## Targets and measured results
 
-Slice figures are from its third build (run record *Third build of both
-levels*) and top figures from its eighth, ninth and tenth (run records
-*Eighth build of both levels*, *Ninth build of both levels*, *Tenth build
-of both levels*), unless another run is named.
+Figures are from the twelfth build (run record *Twelfth build of both
+levels*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +13.8 ps setup, +10.2 ps hold at sign-off in the eleventh build (tenth +13.6 ps, +3.2 ps); top routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice (run record *Eleventh build of both levels*); the top's final-stage report (run record *Tenth build of both levels*) |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.3 ps setup, +9.2 ps hold at sign-off (eleventh build, frozen RTL: +13.8 ps, +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route, no routed figure yet; earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
-| puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench) |
+| puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench on `d2707e0`) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
 | head-of-list put latency | at most 14 cycles | 12 | bench `test=latency` |
 | event to fired command | at most 13 cycles | 12 | bench `test=latency` |
-| coverage | 90% of lines and branches | slice 98.85% and 98.86%, top 99.17% and 98.95% | `signoff --only coverage` |
-| slice cells | about 24,000 (limit 48,000) | 26,305 logic cells at `NUM_CTX` 16 | run record *Trial synthesis and the slice size* |
-| top cells | about 15,000 (limits file: 30,000) | 30,566 cells at synthesis in the eighth build, with the reset tree kept apart (`7b435f0`), above the 30,000 (30,286 in the fourth to seventh builds); the size check (at most 1.5 times that figure) passes on the probe's 30,298 | `signoff` size check on the top |
-| slice starting utilization | 53% | 53.1% at the floorplan | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.7% after its ECO (third build), top 3.8% after its clock tree (first pass) | `scripts/check_floorplan.tcl` |
+| coverage | 90% of lines and branches | slice 98.90% and 98.88%, top 99.20% and 98.98% | `signoff --only coverage` on `d2707e0` |
+| slice cells | about 24,000 (limit 48,000) | 28,342 logic cells (31,651 cells) at `NUM_CTX` 16 | `signoff` size check on the slice |
+| top cells | about 15,000 (limits file: 30,000) | 30,945 cells at synthesis, with the reset tree kept apart (`7b435f0`), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | yosys report; `signoff` size check on the top (third build's probe) |
+| slice starting utilization | 53% | 52.9% at the floorplan (core 133.92 by 140.40 um) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 7.8% after its ECO, top 4.4% after placement | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
-| leg lengths | south about twice the west | 1,026.4 um and 568.1 um (1.81), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.18% (VDD) and 0.19% (VSS); top VDD 3.013% and VSS 4.822% (over its 2.5%) on the sixth build's final database, the grid of the seventh build | `signoff` ir (`--only ir`, run record *Seventh build of both levels*) |
+| leg lengths | south about twice the west | 1,044.6 um and 574.6 um (1.82), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.29% (2.06 mV, twelfth build); top VDD 3.013% and VSS 4.822% (over its 2.5%) on the sixth build's final database, the grid of the seventh build | `signoff` ir (`--only ir`, run record *Seventh build of both levels*) |
 | flat timing with parasitics | both levels | tenth build: SS setup -569.6 ps, hold -65.7 ps; FF setup -79.5 ps, hold -128.3 ps, and inside u_slice3 and u_slice5 -4.1 and -2.4 ps of hold (each slice alone +3.2 ps); the top's inputs to S2, S3, S5 and S7 over their 705 ps share (S5 by 520.6 ps at SS). Third build's probe: SS setup -328.3 ps, FF hold -98.1 ps | `scripts/flat_timing.sh` (`runs/flat_timing_tenth_SS.txt`, `runs/flat_timing_tenth_FF.txt`; third build `runs/flat_timing_SS.txt`, `runs/flat_timing_FF.txt`) |
 
 The SRAM macros have a typical view only, so every timing figure that
@@ -161,10 +149,14 @@ ones:
   top; the eighth build's was stopped after 2 h 16 min, since its DRC alone
   would have taken about 13 hours at four jobs.
 - The top's global route does not repeat across machines at eight threads:
-  from clock-tree databases with the same figures the eighth, ninth and
-  tenth builds' overflow was 917, 1,252 and 1,033. On one machine two runs
+  from clock-tree databases with the same figures the eighth to eleventh
+  builds' overflow was 917, 1,252, 1,033 and 1,089. On one machine two runs
   at eight threads gave the same log line for line (tenth build).
-  `global_route -critical_nets_percentage 10` changed nothing.
+  `global_route -critical_nets_percentage 10` changed nothing. The twelfth
+  build's global route, on the new RTL and the slightly larger slice, had
+  no overflow at all (setup -142.5 ps, hold -12.6 ps, against -747.9 ps and
+  -81.6 ps in the eleventh); which input made that difference has not been
+  traced.
 - Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`),
   and no reset path is among the worst any more. Three are still merged:
   the two stations' registers (`u_far_station.rst_n_reg`) and the west
@@ -210,8 +202,8 @@ ones:
   at FF, though each slice alone has +3.2 ps. The slice's ECO now repairs
   hold to 10 ps, and sign-off reads +10.2 ps on the eleventh build's slice
   (the ECO's own figure +6.1 ps, one endpoint short of its margin); flat
-  timing has not been run on the eleventh build; the top's inputs to S5 take 1,225.6
-  ps against their 705 ps share at SS.
+  timing has not been run on the eleventh or twelfth build. In the tenth
+  the top's inputs to S5 took 1,225.6 ps against their 705 ps share at SS.
 - Flat timing on the third build's routed probe: the far station's outputs to S3, S4 and S5 take
   779 to 1,023 ps of the top's 705 ps share (setup -328.3 ps at SS), and
   flat hold inside the slices is up to 15 ps worse than each slice alone
@@ -239,14 +231,16 @@ ones:
   inside the slice); *Slice port budgets* has the measured use on the routed
   probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
-- Mutation testing passes at both levels: slice 28 of 30 and 18 of 20 in
-  control logic, top 29 of 30 and 20 of 20 (run record *Mutant survivors*).
-  Five survivors of the default draw are left: top 12 (the clock gate of
-  issue-queue entry 2) and slice 1, 7, 100 and 110 (`last_valid` in
-  `desc_update` and the ring node's core-reset handshake). No legal stimulus
-  was found that tells them apart from the design. The run record gives the
-  reasons, which are arguments from the RTL, not proofs, and each survivor
-  still needs a better test or a proof.
+- Mutation testing passes at both levels on `d2707e0`: slice 26 of 30 and
+  19 of 20 in control logic, top 29 of 30 and 20 of 20 with the two tests
+  added for its first run's control survivors (run record *Mutant
+  survivors*). Survivors left: top 13 (the clock gate of issue-queue entry
+  2) and slice 1, 8 and 102 (`last_valid` in `desc_update` and the ring
+  node's core-reset handshake), argued from the RTL, and slice 2 and 20
+  (the reset value of `lists_ahead` and the lookup of contexts 32 to 63),
+  which no legal stimulus can reach as read from the RTL. The reasons are
+  arguments, not proofs, and each survivor still needs a better test or a
+  proof.
 - Four default arms of state cases and one ring-node branch at the top are
   not covered and have no exclusion, since an exclusion by line text would
   also hide covered lines.
