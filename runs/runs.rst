@@ -712,3 +712,43 @@ route. A blank cell is a figure that the run did not reach.
      - 24,944
      -
      - *Eleventh build of both levels*
+   * - twelfth build, slice on ``d2707e0``, first pass (make)
+     - slice
+     - final database; whole sign-off not ended
+     - -35.3 (global route -16.6)
+     - -118.1
+     - +4.2
+     - 0
+     - 0
+     - 31,656 cells
+     - *Twelfth build of both levels*
+   * - probes: the slice's global route with a fanout cap of 24 and of 16
+     - slice
+     - global route, repaired
+     - -4.2 and -3.9
+     - 
+     - +4.6
+     - 0
+     -
+     - 544 and 1,128 buffers
+     - *Twelfth build of both levels*
+   * - twelfth build, slice with the fanout cap and the ECO's fixes (``1f1e283``)
+     - slice
+     - sign-off: 26 of 27 checks passed, RTL comparison failed
+     - +4.3 at sign-off (final stage -5.5)
+     - 0.0 at sign-off
+     - +9.2 at sign-off
+     - 0
+     - 0
+     - 43,721 placed cells, 59.2%
+     - *Twelfth build of both levels*
+   * - twelfth build, top through global route (make, eight threads)
+     - top
+     - global route
+     - -142.5 (placement +2.1, tree +8.2)
+     - -5,533.1
+     - -12.6 (tree +11.0, 13,113 hold buffers)
+     - 0
+     -
+     - 30,945 cells at synthesis
+     - *Twelfth build of both levels*

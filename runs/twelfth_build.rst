@@ -116,3 +116,34 @@ The three sessions differ on this port path. Sign-off's constraints time
 the input against a register clock arrival of 306.9 ps at SS, and a session
 loaded as the final stage against 316.7 ps. Why the ECO's own session read
 +6.7 ps there before the fix was not traced.
+
+Top
+---
+
+Synthesis gave 30,945 cells (eleventh build 30,566). make started the top
+at 23:15 on the first pass of the slice's views, so its floorplan,
+placement and clock tree read those; the slice's fixes rewrote the views
+while the top's global route ran (the abstract came out byte for byte the
+same size, 151,343 bytes). Placement met setup (+2.1 ps), the floorplan
+checks passed on the placed top (channels 11.66 and 10.80 um, legs 1,044.58
+and 574.56 um, ratio 1.82, SLVT 4.4%), and the clock tree left +8.2 ps and
++11.0 ps after 13,113 hold buffers.
+
+The global route (eight threads, 20 congestion iterations at most)::
+
+    global route                eleventh build     twelfth build
+    overflow                    1,089 (M6 1,082)   0
+    setup WNS (SS)              -747.9 ps          -142.5 ps
+    setup TNS                   -101,901.3 ps      -5,533.1 ps
+    hold WNS                    -81.6 ps           -12.6 ps
+    slew/cap violators          3,890              1,604
+    wire length                 2,774,785 um       2,524,640 um
+
+It is the first global route of the top without overflow. The worst setup
+paths now run from the far station's registers into ``u_slice5``
+(``far_app_data[225]_reg`` -142.5 ps, ``far_hdr_data[75]_reg`` -97.0 ps),
+the port-budget overrun of the far slices known from earlier builds, and
+not through the near station's merges. The inputs differ from the
+eleventh build's in the RTL (the top's append hub, every slice's netlist)
+and in the slice's outline (133.92 by 140.40 um, about 2.6 by 2.2 um
+larger), and no probe has told which of them removed the overflow.
