@@ -147,3 +147,18 @@ not through the near station's merges. The inputs differ from the
 eleventh build's in the RTL (the top's append hub, every slice's netlist)
 and in the slice's outline (133.92 by 140.40 um, about 2.6 by 2.2 um
 larger), and no probe has told which of them removed the overflow.
+
+The detailed route from the global route, at twelve threads, stopped after
+its first iteration as the top's settings have it, in 91 minutes (25.5 GB
+peak), with 25,054 violations (eleventh build 24,944 in 61 minutes)::
+
+    Viol/Layer     M2     M3     M4     M5     M6     M7
+    Short          405    178    1,197  642    2,161  582
+    Metal Spacing  210    786    1,049  324    969    306
+    eolKeepOut     2,505  243    1,887  610    415    57
+
+A global route without overflow therefore does not by itself give a
+first iteration with fewer violations; whether the later iterations now
+converge was not tried in this build. The final stage was running at the
+time of this record, and no sign-off check, flat timing or layout picture
+of the twelfth build's top was made.
