@@ -752,3 +752,13 @@ route. A blank cell is a figure that the run did not reach.
      -
      - 30,945 cells at synthesis
      - *Twelfth build of both levels*
+   * - twelfth build, top: detailed route from the global route (first iteration only) and final stage
+     - top
+     - final database; detailed route stopped after its first iteration
+     - -123.3 (global route -142.5)
+     - -7,836.8
+     - -25.5
+     - 0
+     - 25,054
+     -
+     - *Twelfth build of both levels*

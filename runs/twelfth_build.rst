@@ -159,6 +159,18 @@ peak), with 25,054 violations (eleventh build 24,944 in 61 minutes)::
 
 A global route without overflow therefore does not by itself give a
 first iteration with fewer violations; whether the later iterations now
-converge was not tried in this build. The final stage was running at the
-time of this record, and no sign-off check, flat timing or layout picture
-of the twelfth build's top was made.
+converge was not tried in this build. The final stage, with parasitics
+extracted at SS and FF (``7_final.log``, ``6_final_paths.rpt``,
+``6_final_electrical.rpt``)::
+
+    final stage                  eleventh build      twelfth build
+    setup WNS (SS)               -658.6 ps           -123.3 ps
+    setup TNS                    -87,596.4 ps        -7,836.8 ps
+    hold WNS                     -119.6 ps           -25.5 ps
+    slew/cap violators           4,058               1,836
+    setup skew (clk, ring_clk)   615.2, 711.6 ps     501.4, 532.5 ps
+
+The worst setup paths run from the far station's registers into
+``u_slice5`` (``far_ev_data[29]_reg`` -123.3 ps), and the worst hold is
+``cmd_ready`` into the issue queue (-25.5 ps). No sign-off check, flat
+timing or layout picture of the twelfth build's top was made.

@@ -46,8 +46,10 @@ of wire), with its worst paths from the far station into `u_slice5`. Its
 detailed route, stopped after its first iteration by the top's settings
 (`detail_route_end_iteration`), left 25,054 violations after 91 minutes
 at twelve threads (eleventh build 24,944), shorts 2,161 on M6 among them.
-Its final stage was running when this was written, and no sign-off check
-has run on the top. Since the global route now has no overflow, a
+Its final stage, with extracted parasitics, gives setup -123.3 ps (TNS
+-7,836.8 ps, worst paths from the far station into `u_slice5`), hold -25.5
+ps and 1,836 slew or capacitance violators (eleventh build -658.6 ps,
+-119.6 ps and 4,058). No sign-off check has run on the top. Since the global route now has no overflow, a
 detailed route allowed to run its later iterations is the next step.
 
 Earlier builds' figures are in their run records and in the table *Runs*
@@ -60,7 +62,7 @@ levels*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.3 ps setup, +9.2 ps hold at sign-off (eleventh build, frozen RTL: +13.8 ps, +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route (detailed route stopped after its first iteration with 25,054 violations, final stage not read); earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.3 ps setup, +9.2 ps hold at sign-off (eleventh build, frozen RTL: +13.8 ps, +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route (detailed route stopped after its first iteration with 25,054 violations); routed and extracted, final stage: -123.3 ps setup, -25.5 ps hold; earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench on `d2707e0`) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
