@@ -72,8 +72,11 @@ if {[info exists synth_keep_cells]} {
 }
 
 # GENERIC SYNTHESIS
-synth -top $design -flatten -noabc -run :fine
-synth -top $design -flatten -noabc -run fine:check
+# State machines keep the RTL's encoding and names (-nofsm), so that each
+# state register of the netlist has its partner in the RTL for the RTL
+# comparison of sign-off.
+synth -top $design -flatten -noabc -nofsm -run :fine
+synth -top $design -flatten -noabc -nofsm -run fine:check
 opt -purge
 
 # FLIP-FLOPS
