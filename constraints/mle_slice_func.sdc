@@ -11,10 +11,15 @@ source [file join [file dirname [info script]] mle_common.sdc]
 # CORE PORTS
 # Every slice port faces a register at the top. The top's side gets 60% of
 # the period (705 ps) for its wire along the spine and the skew between the
-# levels, and the slice keeps 471 ps.
+# levels, and the slice keeps 471 ps. The reset is the exception: it comes
+# from the top's reset tree, whose register for each slice sits beside that
+# slice, so the top's side gets 500 ps and the slice keeps 676 ps to fan it
+# out to every register and clock-gate enable (*Slice port budgets*).
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
-set core_inputs [get_ports {slice_id* rst_n hdr_valid hdr_data* ev_valid ev_data* ev_loop_valid ev_loop_data* app_valid app_data* res_credit cmd_credit}]
+set core_inputs [get_ports {slice_id* hdr_valid hdr_data* ev_valid ev_data* ev_loop_valid ev_loop_data* app_valid app_data* res_credit cmd_credit}]
+set_input_delay {*}$core_clock -max 500 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set core_outputs [get_ports {hdr_credit ev_credit ev_loop_credit app_credit res_valid res_data* cmd_valid cmd_data*}]
 set_input_delay {*}$core_clock -max 705 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

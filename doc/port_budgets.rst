@@ -20,14 +20,29 @@ core period is split at each slice pin as follows:
      - the slice's input buffer and the logic up to its first register, or
        from its last register to the pin
 
+The reset ``rst_n`` is split otherwise: 500 ps outside and 676 ps inside.
+It does not cross the spine from a station; the top's reset tree has a
+register for each slice beside it (``slice_rst_n``), and inside the slice
+it fans out to every register's synchronous reset and to clock-gate
+enables, whose clock arrives some 190 ps ahead of the registers' (the
+gated branch below the gate). On the twelfth build's top at its clock-tree
+stage (placement parasitics, SS, the twelfth build's slice views) every
+slice's ``rst_n`` pin met setup with 353.6 ps (``u_slice1``) to 576.5 ps
+(``u_slice3``) of slack, from ``slice_rst_n[k]_reg`` through one inverter.
+With 471 ps inside, the slice's thirteenth build missed setup by 113.8 ps
+after its global route on ``rst_n`` into the enable of
+``u_ring.u_mem_data_icg``. The 205 ps moved inside comes out of that slack
+at the top, which the top's next build checks against the new views.
+
 The ring ports run on the 5 ns ring clock and get 3,000 ps outside. Scan
 ports get half of the core period outside in the functional mode, where only
 their hold is timed, and every port gets 30% of the 10 ns shift period in the
 shift mode. Each share counts from the mean clock arrival at the registers of
 its level, as the constraints of both levels state it (``at_mean_arrival``).
 The slice's constraints (``constraints/mle_slice_func.sdc``) hold the slice to
-its 471 ps by giving every port the 705 ps outside, and the slice's
-sign-off configuration holds the constraints to those figures.
+its 471 ps by giving every port but ``rst_n`` the 705 ps outside (``rst_n``
+500 ps), and the slice's sign-off configuration holds the constraints to
+those figures.
 
 Measured use
 ------------

@@ -76,10 +76,16 @@ name = "fakeram7_256x32"
 # Slice port budgets. Every core port faces a register at the top, which takes
 # 60% of the period for its wire along the spine and the skew between levels.
 [[timing.port]]
-name = ["slice_id*", "rst_n", "hdr_*", "ev_*", "app_*", "res_*", "cmd_*"]
+name = ["slice_id*", "hdr_*", "ev_*", "app_*", "res_*", "cmd_*"]
 modes = ["func"]
 input_ns = [0.0, 0.705]
 output_ns = [0.0, 0.705]
+
+# The reset comes from the top's reset-tree register beside each slice.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["ring_*"]
