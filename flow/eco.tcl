@@ -13,13 +13,27 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_eco.spef
-foreach corner_name [string tolower $corners] {
-  if {[llength $corners] > 1} {
-    read_spef -corner $corner_name $out_dir/6_eco.spef
-  } else {
-    read_spef $out_dir/6_eco.spef
+proc read_extracted {} {
+  upvar #0 corners corners out_dir out_dir
+  foreach corner_name [string tolower $corners] {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner_name $out_dir/6_eco.spef
+    } else {
+      read_spef $out_dir/6_eco.spef
+    }
   }
 }
+read_extracted
+
+# PORT DELAYS
+# The port delays count from the register whose clock arrives nearest the
+# mean (at_mean_arrival), which the constraints pick when they are read.
+# They are read again on the extracted wires, as sign-off reads them, and
+# the SPEF once more, since a load that the constraints set after it is not
+# timed until it is read again.
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+read_extracted
 
 # SLACK REPORTS
 proc failing_endpoints {min_max corner target} {
@@ -301,13 +315,7 @@ puts "SLVT share after: [slvt_share $block]"
 # TIMING AFTER THE SWAPS
 # The SPEF is read again, so that no net keeps a parasitic that the swaps
 # might have touched. Swaps keep every pin, so the extraction still holds.
-foreach corner_name [string tolower $corners] {
-  if {[llength $corners] > 1} {
-    read_spef -corner $corner_name $out_dir/6_eco.spef
-  } else {
-    read_spef $out_dir/6_eco.spef
-  }
-}
+read_extracted
 report_slack after
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/6_eco_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/6_eco_hold.rpt

@@ -27,6 +27,20 @@ foreach corner_name [string tolower $corners] {
   }
 }
 
+# PORT DELAYS
+# The constraints are read again on the extracted wires, so that the port
+# delays count from the same register as in sign-off (at_mean_arrival), and
+# the SPEF once more for the loads that they set.
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+foreach corner_name [string tolower $corners] {
+  if {[llength $corners] > 1} {
+    read_spef -corner $corner_name $out_dir/6_final.spef
+  } else {
+    read_spef $out_dir/6_final.spef
+  }
+}
+
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/6_final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $out_dir/6_final_hold.rpt
