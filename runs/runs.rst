@@ -762,3 +762,33 @@ route. A blank cell is a figure that the run did not reach.
      - 25,054
      -
      - *Twelfth build of both levels*
+   * - thirteenth build, slice synthesized with ``-nofsm`` (``d09a851``), first pass (make)
+     - slice
+     - global route; stopped in its detailed route
+     - -113.8 (tree -130.7, placement +0.8)
+     - -11,283.6 (global route, before repair)
+     - +4.1
+     - 0
+     -
+     - 31,574 cells
+     - *Thirteenth build of the slice*
+   * - thirteenth build, slice with the ``rst_n`` budget (``fbaf2c8``), make from the floorplan
+     - slice
+     - final database
+     - -20.8 in the final stage (global route -3.6, tree -4.6, placement +2.5); sign-off slack -0.3
+     -
+     - +9.9
+     - 0
+     - 0
+     - 11,106 um2 of cells, 59%
+     - *Thirteenth build of the slice*
+   * - thirteenth build, slice: ECO and final stage with the constraints read on the extracted wires (``8d209ac``)
+     - slice
+     - whole sign-off: SIGNOFF PASS, 27 checks
+     - +4.2 at sign-off (ECO +1.0, final stage +1.9)
+     - 0.0 at sign-off
+     - +9.5 at sign-off
+     - 0
+     - 0
+     - 50 VT swaps
+     - *Thirteenth build of the slice*

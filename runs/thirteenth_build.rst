@@ -1,0 +1,125 @@
+Thirteenth build of the slice
+=============================
+
+The thirteenth build lays the slice out again on the RTL of ``d2707e0``
+(no RTL change), with three flow and constraint changes made for the
+twelfth build's failed RTL comparison and for what the first pass then
+showed: synthesis without state-machine recoding (``d09a851``), a port
+budget of its own for ``rst_n`` (``fbaf2c8``), and an ECO and final stage
+that read the constraints again on the extracted wires (``8d209ac``). It
+was made by make in the build folder of the twelfth build, slow corner
+SS 0.63 V 100 C, fast corner FF, thread counts as the Makefile pins them.
+No ECO of the twelfth build's layout was made, so no ECO script or patch
+belongs to it. The top was not laid out again on this slice in this
+pass; its twelfth build stands (run record *Twelfth build of both
+levels*).
+
+RTL comparison
+--------------
+
+The twelfth build's slice failed sign-off's ``rtl`` check with 386 of
+6,395 registers' next states and 80 SRAM data inputs differing from the
+RTL. The same check (``--only rtl``, a scratch configuration that names
+the floorplan database as the final netlist, not committed) gives the same
+failure on the synthesized netlist alone, in 156 s, so it starts in
+synthesis. Yosys had found six state registers and recoded them
+(``u_ring.read_state``, ``access_state``, ``stage_state``,
+``u_ctr.state_q``, ``u_walk.state`` and ``u_desc.op_kind``, which takes
+constants from the walk's outputs and so looks like a state machine after
+flattening); the netlist had ``u_desc.op_kind[0]``, ``[2]`` and ``[3]``
+for the RTL's two bits. Probes of the same check on synthesized netlists::
+
+    synthesis                                        rtl on the synthesized netlist
+    as in the twelfth build (recoding)               fail: 386 registers, 80 SRAM inputs
+    -nofsm                                           pass, 6 of 6 (68 s)
+    recoding, u_desc.op_kind excluded                fail: ring_i_ready, ring_o_valid (2 unpaired netlist registers)
+    recoding, op_kind and u_ring.stage_state excl.   pass, 6 of 6 (56 s)
+
+The flow now synthesizes both levels with ``-nofsm`` (``d09a851``). The
+top has no register that Yosys recodes, and ``rtl`` alone passes on the
+twelfth build's synthesized top (110 s). Why the eleventh build's slice,
+which was synthesized with recoding too, passed was not traced.
+
+Synthesis gave 31,574 cells (28,265 logic cells, 6,476 flip-flops),
+against 31,656 in the twelfth build.
+
+Slice
+-----
+
+The first pass on the ``-nofsm`` netlist (floorplan as before, core 133.92
+by 140.40 um, 52.8%) met setup at placement but left -130.7 ps after the
+clock tree and -113.8 ps after the global route's repairs, on ``rst_n``
+into the enable of ``u_ring.u_mem_data_icg`` (``read_finish || !rst_n``).
+The gate's clock arrives at 154 ps against 315 to 345 ps at the registers,
+and ``rst_n`` reached the gate through four synthesis buffers and two
+repair buffers (280 ps). The first pass was stopped in its detailed route.
+
+``rst_n`` does not cross the spine: each slice's reset comes from its own
+register of the top's reset tree. A probe on the twelfth build's top at
+its clock-tree stage (placement parasitics, SS, twelfth slice views, not
+committed) gave setup slack at every slice's ``rst_n`` pin of 353.6 ps
+(``u_slice1``) to 576.5 ps (``u_slice3``), from ``slice_rst_n[k]_reg``
+through one inverter. ``rst_n`` now has 500 ps outside and 676 ps inside
+(``fbaf2c8``, *Slice port budgets*), and make started the slice again at
+its floorplan::
+
+    stage                       setup WNS (SS)   hold WNS        notes
+    placement                   +2.5 ps                          53% utilization
+    clock tree                  -4.6 ps          +12.2 ps        9,156 hold buffers
+    global route, repaired      -3.6 ps          +1.4 ps         no overflow
+    detailed route                                               0 violations, 43 min at twelve threads, 18.3 GB peak, 333,592 um
+
+The ECO then read +15.0 ps after 42 swaps, the final stage -20.8 ps, and
+sign-off's slack check (``--only slack,electrical``) -0.3 ps on one
+endpoint, ``app_data[62]`` to ``u_slice_in.head_clear_reg``. The port
+delays count from the register nearest the mean clock arrival
+(``at_mean_arrival``), which the constraints choose when they are read,
+and both stages had read them before extraction: the final stage's
+reference register clock arrived at 315.1 ps, sign-off's at 294.6 ps.
+Both stages now read the constraints and then the SPEF again after
+extraction (``8d209ac``); make ran the ECO, final stage and views again::
+
+    same routed database        ECO before   ECO after (50 swaps)   final stage   sign-off slack (--only)
+    setup WNS, SS               -18.9 ps     +1.0 ps                +1.9 ps        +4.2 ps
+    hold WNS, worst corner      +6.4 ps      +8.9 ps                +9.4 ps        +9.5 ps
+
+The stages load SS and FF in one session, and the register nearest the
+mean at both corners is not the one that sign-off takes at each corner
+alone, so the ECO still reads these port paths a few picoseconds away
+from sign-off (here worse). The final database has 11,106 um2 of cells
+(59%), setup skew 216.8 ps on ``clk`` and 50.8 ps on ``ring_clk``.
+
+Sign-off
+--------
+
+A whole ``signoff run signoff/mle_slice.toml --record -j 4`` on the final
+database, after the pending row of the slice's RTL comparison was taken out
+(a first whole run, stopped after 20 minutes, had failed that check only
+because its row still stood with nothing failing under it), ended with
+**SIGNOFF PASS**: 27 checks passed, and frozen, antenna, rebuilt, levels,
+goals, faults and record not applicable (record: 13 figures written to
+``runs/signoff.csv``), in 1,757 s at four jobs::
+
+    check        figure
+    rtl          6 of 6 (ports, 312 outputs, registers, clocks, resets, macros)
+    equiv        6 of 6
+    slack        setup +4.2 ps (SS, func), hold +9.5 ps (FF); TT setup +124.4 ps
+    clocks       skew 69.2 ps, port skew 32.5 ps, clock slew 47.9 ps
+    electrical   13 of 13
+    ir           VDD 0.240% (1.68 mV), VSS 0.260% (1.82 mV), at most 0.5%
+    drc          0 violations on 42 of the die's 210 windows (the rest not drawn);
+                 22,871 markers in 15 rules that stock blocks break too, not judged
+    routing      0 violations, 0 opens, 0 shorts on 43,984 signal nets
+    mutants      26 of 30 (86.7%), control 19 of 20 (95%); survivors 1, 2, 8, 20, 102
+    coverage     lines 98.90%, branches 98.88%
+    placement    43,468 cells, 59.1% of the core
+
+The survivors are the five that *Mutant survivors* argues; none is new.
+
+Top
+---
+
+The slice's views changed (``rst_n``'s arcs among them), so the top must
+be built again on them; the twelfth build's top was built on the twelfth
+slice's first-pass views. A make of the top was started on the new views
+after the slice's final stage; what it reached is in *Runs*.

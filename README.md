@@ -16,31 +16,34 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`; the two changes since, each with its reason, are listed under
 *RTL freeze* in the specification. The second (`d2707e0`) keeps puts and
-counter events from overtaking appends accepted long before them, and the
-twelfth build (run record *Twelfth build of both levels*) lays both levels
-out again on it.
+counter events from overtaking appends accepted long before them. The
+slice's thirteenth build and the top's twelfth build lay the design out
+on it.
 
-The twelfth build (run record *Twelfth build of both levels*) is the
-latest of both levels, made by `make` from an empty build folder on the
-RTL of `d2707e0`, with no ECO of an earlier layout. The slice routed
-clean, and after two flow fixes found on its first pass (a fanout cap of
-16 in its repair after global route, `5ad79bb`, and an ECO that repairs an
-endpoint's worst path end and a pin over its transition limit, `1f1e283`)
-a whole `signoff run signoff/mle_slice.toml --record -j 4` passed 26 of its
-27 checks, with setup +4.3 ps and hold +9.2 ps at sign-off, static IR drop
-within its 0.5%, DRC, LVS, routing, equivalence and gate-level simulation
-passed. **Its RTL comparison (`rtl`) failed**: 386 of 6,395 registers'
-next states and 80 SRAM data inputs differ from the RTL, with 245 RTL
-registers that it matched to nothing, while equivalence between the
-synthesized and the final netlist and the bench on the final netlist
-passed in the same run. The cause has not been found, so the slice is not
-signed off on this RTL, and `signoff/pending` has a slice row again. The
-eleventh build's slice, on the frozen RTL, passed all 27 checks.
+The slice's latest layout is its thirteenth build (run record *Thirteenth
+build of the slice*), made by `make` on the RTL of `d2707e0` with no ECO
+of an earlier layout. The twelfth build's slice had failed sign-off's RTL
+comparison, because synthesis recoded six state registers and the
+comparison found no partner for them; synthesis now keeps the RTL's
+state encoding (`-nofsm`, `d09a851`). On that netlist the reset into a
+clock-gate enable missed setup by 113.8 ps, so `rst_n`, which comes from
+the top's reset-tree register beside each slice, has a port budget of
+its own (500 ps outside, 676 ps inside, `fbaf2c8`, *Slice port budgets*),
+and the ECO and final stage read the constraints again on the extracted
+wires so that their port paths count from the same register as sign-off
+(`8d209ac`). A whole `signoff run signoff/mle_slice.toml --record -j 4`
+on the thirteenth build's slice ended with **SIGNOFF PASS** (27 checks
+passed; frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable): setup +4.2 ps and hold +9.5 ps, static IR drop 0.26%, RTL
+comparison, equivalence, gate-level simulation, LVS, routing and DRC (42
+of 210 windows drawn) passed. The slice is signed off on this RTL; the top
+is not.
 
 The twelfth build's top was placed (+2.1 ps) and its clock tree built
 (+8.2 ps setup, +11.0 ps hold after 13,113 hold buffers) on the first
-pass of the slice's views; the slice's views were written again by the
-fixes above while the top's global route ran. Its global route had no
+pass of the twelfth slice's views, which the twelfth slice's own fixes
+wrote again while the top's global route ran; the top has not been laid
+out to the end on the thirteenth slice's views (a make of the top on them had reached its global route at this commit). Its global route had no
 overflow for the first time (setup -142.5 ps, hold -12.6 ps, 2,524,640 um
 of wire), with its worst paths from the far station into `u_slice5`. Its
 detailed route, stopped after its first iteration by the top's settings
@@ -57,25 +60,26 @@ Earlier builds' figures are in their run records and in the table *Runs*
 
 ## Targets and measured results
 
-Figures are from the twelfth build (run record *Twelfth build of both
-levels*) unless another run is named.
+Figures are from the slice's thirteenth build (run record *Thirteenth
+build of the slice*) and the top's twelfth build (run record *Twelfth
+build of both levels*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.3 ps setup, +9.2 ps hold at sign-off (eleventh build, frozen RTL: +13.8 ps, +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route (detailed route stopped after its first iteration with 25,054 violations); routed and extracted, final stage: -123.3 ps setup, -25.5 ps hold; earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.2 ps setup, +9.5 ps hold at sign-off (twelfth build +4.3 ps and +9.2 ps, eleventh build on the frozen RTL +13.8 ps and +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route (detailed route stopped after its first iteration with 25,054 violations); routed and extracted, final stage: -123.3 ps setup, -25.5 ps hold; earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench on `d2707e0`) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
 | head-of-list put latency | at most 14 cycles | 12 | bench `test=latency` |
 | event to fired command | at most 13 cycles | 12 | bench `test=latency` |
 | coverage | 90% of lines and branches | slice 98.90% and 98.88%, top 99.20% and 98.98% | `signoff --only coverage` on `d2707e0` |
-| slice cells | about 24,000 (limit 48,000) | 28,342 logic cells (31,651 cells) at `NUM_CTX` 16 | `signoff` size check on the slice |
+| slice cells | about 24,000 (limit 48,000) | 28,265 logic cells (31,574 cells) at `NUM_CTX` 16 | `signoff` size check on the slice |
 | top cells | about 15,000 (limits file: 30,000) | 30,945 cells at synthesis, with the reset tree kept apart (`7b435f0`), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | yosys report; `signoff` size check on the top (third build's probe) |
-| slice starting utilization | 53% | 52.9% at the floorplan (core 133.92 by 140.40 um) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 7.8% after its ECO, top 4.4% after placement | `scripts/check_floorplan.tcl` |
+| slice starting utilization | 53% | 52.8% at the floorplan (core 133.92 by 140.40 um) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 8.1% after its ECO, top 4.4% after placement (twelfth build) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,044.6 um and 574.6 um (1.82), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.29% (2.06 mV, twelfth build); top VDD 3.013% and VSS 4.822% (over its 2.5%) on the sixth build's final database, the grid of the seventh build | `signoff` ir (`--only ir`, run record *Seventh build of both levels*) |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.26% (1.82 mV, VSS); top VDD 3.013% and VSS 4.822% (over its 2.5%) on the sixth build's final database, the grid of the seventh build | `signoff` ir (`--only ir`, run record *Seventh build of both levels*) |
 | flat timing with parasitics | both levels | tenth build: SS setup -569.6 ps, hold -65.7 ps; FF setup -79.5 ps, hold -128.3 ps, and inside u_slice3 and u_slice5 -4.1 and -2.4 ps of hold (each slice alone +3.2 ps); the top's inputs to S2, S3, S5 and S7 over their 705 ps share (S5 by 520.6 ps at SS). Third build's probe: SS setup -328.3 ps, FF hold -98.1 ps | `scripts/flat_timing.sh` (`runs/flat_timing_tenth_SS.txt`, `runs/flat_timing_tenth_FF.txt`; third build `runs/flat_timing_SS.txt`, `runs/flat_timing_FF.txt`) |
 
 The SRAM macros have a typical view only, so every timing figure that
@@ -235,6 +239,16 @@ ones:
   inside the slice); *Slice port budgets* has the measured use on the routed
   probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
+- The slice's `rst_n` budget (500 ps outside) rests on the twelfth build's
+  top at its clock-tree stage, where every slice's `rst_n` pin had at least
+  353.6 ps of slack on the twelfth slice's views. The top has not yet been
+  timed on the thirteenth slice's views, whose `rst_n` arcs may take up to
+  205 ps more.
+- The slice's ECO and final stage load SS and FF in one session, so the
+  register that their port delays count from (nearest the mean clock
+  arrival at both corners) is not sign-off's (nearest at each corner
+  alone): on the thirteenth build they read the worst port path 2 to 3 ps
+  worse than sign-off.
 - Mutation testing passes at both levels on `d2707e0`: slice 26 of 30 and
   19 of 20 in control logic, top 29 of 30 and 20 of 20 with the two tests
   added for its first run's control survivors (run record *Mutant
