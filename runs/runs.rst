@@ -792,3 +792,23 @@ route. A blank cell is a figure that the run did not reach.
      - 0
      - 50 VT swaps
      - *Thirteenth build of the slice*
+   * - thirteenth build, top on the thirteenth slice's views (make, eight threads)
+     - top
+     - global route, stopped unfinished after 113 min in its overflow iterations
+     - -2.4 at the tree (placement +29.1)
+     -
+     - +9.7 at the tree (12,905 hold buffers)
+     -
+     -
+     - 30,937 cells at synthesis
+     - *Thirteenth build of the slice*
+   * - probe: the twelfth build's top, detailed route without the iteration cap (eight threads)
+     - top
+     - detailed route, stopped in its second iteration
+     -
+     -
+     -
+     - 0
+     - 25,054 after the first iteration; 5,719 at 80% of the second
+     -
+     - *Thirteenth build of the slice*

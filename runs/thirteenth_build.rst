@@ -121,5 +121,30 @@ Top
 
 The slice's views changed (``rst_n``'s arcs among them), so the top must
 be built again on them; the twelfth build's top was built on the twelfth
-slice's first-pass views. A make of the top was started on the new views
-after the slice's final stage; what it reached is in *Runs*.
+slice's first-pass views. ``make top`` was started on the new views after
+the slice's final stage (flow ``8d209ac``). Synthesis with ``-nofsm`` gave
+30,937 cells (twelfth build 30,945). Placement met setup (+29.1 ps), and
+the clock tree left -2.4 ps setup and +9.7 ps hold after 12,905 hold
+buffers (twelfth build +8.2 ps and +11.0 ps). Its global route (eight
+threads, started at 07:14) went into the router's extra iterations to
+remove overflow, reached the 13th of 20 by 08:03 and wrote nothing more in
+the following hour, while the detailed-route probe below ran beside it at
+lower priority; it was stopped at 09:07 to land, with no database written.
+The twelfth build's global route, on the earlier views, had no overflow.
+The top's next make starts again at its global route.
+
+Detailed-route probe on the twelfth build's top
+-----------------------------------------------
+
+The twelfth build's detailed route of the top stops after its first
+iteration (``detail_route_end_iteration`` 0). A probe (not committed) ran
+the same script without that cap on a copy of the twelfth build's global
+route database, at eight threads and at lower priority than the slice's
+and the top's stages, from 03:48::
+
+    iteration   violations after it                     elapsed
+    0           25,054 (as in the twelfth build at twelve threads)   about 2 h 40 min
+    1           not ended: 5,719 at 80% of the iteration    about 2 h 35 min to 80%
+
+It was stopped unfinished at landing, since the session ends before it
+could, and it wrote no database.

@@ -43,7 +43,10 @@ The twelfth build's top was placed (+2.1 ps) and its clock tree built
 (+8.2 ps setup, +11.0 ps hold after 13,113 hold buffers) on the first
 pass of the twelfth slice's views, which the twelfth slice's own fixes
 wrote again while the top's global route ran; the top has not been laid
-out to the end on the thirteenth slice's views (a make of the top on them had reached its global route at this commit). Its global route had no
+out to the end on the thirteenth slice's views (a make of the top on them placed it at +29.1 ps and built its clock
+tree at -2.4 ps setup and +9.7 ps hold, and its global route had not ended
+after 113 minutes, in the router's overflow iterations, when it was
+stopped). Its global route had no
 overflow for the first time (setup -142.5 ps, hold -12.6 ps, 2,524,640 um
 of wire), with its worst paths from the far station into `u_slice5`. Its
 detailed route, stopped after its first iteration by the top's settings
@@ -52,8 +55,11 @@ at twelve threads (eleventh build 24,944), shorts 2,161 on M6 among them.
 Its final stage, with extracted parasitics, gives setup -123.3 ps (TNS
 -7,836.8 ps, worst paths from the far station into `u_slice5`), hold -25.5
 ps and 1,836 slew or capacitance violators (eleventh build -658.6 ps,
--119.6 ps and 4,058). No sign-off check has run on the top. Since the global route now has no overflow, a
-detailed route allowed to run its later iterations is the next step.
+-119.6 ps and 4,058). No sign-off check has run on the top. A probe of the detailed route without
+its iteration cap, on the twelfth build's global route at eight threads,
+had 5,719 violations at 80% of its second iteration after about 5 h 15 min
+in all (run record *Thirteenth build of the slice*); it was stopped
+unfinished.
 
 Earlier builds' figures are in their run records and in the table *Runs*
 (`runs/runs.rst`). Every failure stands in `signoff/pending`.
