@@ -197,3 +197,51 @@ What was not checked
 - The shares check in ``test=backpressure`` uses a margin of four results.
   The present RTL gives 11 and 11 results still owed at the check, and the
   mutant 2 and 10.
+
+Slice mutant 30 and the proof's time limit
+------------------------------------------
+
+CI's run of the slice's function checks on commit ``0d972ee`` failed:
+25 of 30 caught in the default draw, with mutant 30 a survivor::
+
+    survivor 30 (all): rtl/slice_in.sv:197: 'lists_ahead[entry] <= '0' stuck at 0, in the logic of u_slice_in.lists_ahead
+
+The same check had passed on ``e4327e6`` (CI in a fresh clone, and the
+whole sign-off run), where sign-off proved mutant 30 equivalent and drew
+mutant 33 in its place. Sign-off's last step of that proof is ABC's
+property-directed reachability under ``prlimit --cpu=14``
+(``mutants/proofs/spread30.log``). The mutant's netlist and the proof's
+frames were the same in passing and failing runs; only the time differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``--only lock,design,bench,mutants,coverage`` or ``--only mutants``)
+     - proof step
+   * - whole sign-off on ``e4327e6``, ``-j 4``
+     - proved in 8.28 s
+   * - CI in fresh clones of ``e4327e6`` (two runs)
+     - proved in 8.14 s and 12.44 s
+   * - ``0d972ee``, in a clone at CI's path
+     - proved in 10.08 s
+   * - ``0d972ee``, default jobs, three runs beside the top's global route
+     - stopped at the limit once (11.59 s at its last frame), proved in 10.42 s and 11.01 s
+   * - ``0d972ee``, ``-j 4`` beside the global route
+     - proved in 10.97 s
+   * - ``0d972ee``, ``-j 2`` beside the global route
+     - proved in 8.97 s
+
+Setting ``patience`` to 2 and to 4 in the slice's configuration left that
+limit at 14 s, so it was not kept. CI now runs the slice's function checks
+with ``-j 2`` (6.5 minutes for the mutants against about 3), which keeps
+fewer jobs beside the proof; it does not make the proof certain on a slower
+or busier machine.
+
+How the mutant changes the netlist was not read: its combinational check
+differs (``comb``/``dsat`` finds a difference), so it is more than the
+constant alone, and only the sequential proof ends it. Read from the RTL,
+as for survivor 2, a header entry's count is loaded whenever a put is
+written into that entry, before the walk can see it, so no reset value of
+it reaches an output. No test is known that could tell the mutant apart, so
+a run in which sign-off does not end the proof fails the bar of 26, with
+the four survivors already argued (1, 2, 8 and 20).

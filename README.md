@@ -265,6 +265,12 @@ ones:
   which no legal stimulus can reach as read from the RTL. The reasons are
   arguments, not proofs, and each survivor still needs a better test or a
   proof.
+- The slice's default draw reaches the bar of 26 only while sign-off proves
+  its mutant 30 equivalent, in a step that it limits to 14 s of CPU and
+  that took 8.1 to 12.4 s in eight runs. Twice the step went over (once in
+  CI), and the check failed with 25 of 30. CI runs the slice's function
+  checks on two cores to keep load off that step; that lowers the risk and
+  does not remove it (run record *Mutant survivors*).
 - Four default arms of state cases and one ring-node branch at the top are
   not covered and have no exclusion, since an exclusion by line text would
   also hide covered lines.
