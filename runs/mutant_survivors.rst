@@ -210,8 +210,9 @@ The same check had passed on ``e4327e6`` (CI in a fresh clone, and the
 whole sign-off run), where sign-off proved mutant 30 equivalent and drew
 mutant 33 in its place. Sign-off's last step of that proof is ABC's
 property-directed reachability under ``prlimit --cpu=14``
-(``mutants/proofs/spread30.log``). The mutant's netlist and the proof's
-frames were the same in passing and failing runs; only the time differed:
+(``mutants/proofs/spread30.log``). The proof's frames were the same in passing and failing
+runs (only the numbering of the mutated netlist's nets differed); the time
+differed:
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +233,33 @@ frames were the same in passing and failing runs; only the time differed:
      - proved in 8.97 s
 
 Setting ``patience`` to 2 and to 4 in the slice's configuration left that
-limit at 14 s, so it was not kept. CI now runs the slice's function checks
-with ``-j 2`` (6.5 minutes for the mutants against about 3), which keeps
-fewer jobs beside the proof; it does not make the proof certain on a slower
-or busier machine.
+limit at 14 s, so it was not kept. Two more runs on ``72e156d`` (CI's
+function checks at ``-j 2`` in a fresh clone, beside the top's global route:
+stopped at the limit, 8.62 s at the seventh frame; and a whole sign-off run
+at ``-j 4`` with the row below: proved in 10.17 s, SIGNOFF PASS with 27
+checks) showed that fewer jobs do not make the proof certain, and CI runs at
+the default job count again.
+
+The item stands in ``signoff/pending`` as ``mle_slice:mutants:all`` with a
+reason that starts with ``tool:``; where sign-off proves the mutant, the row
+only draws a note. The project's own proof stands in for it:
+``scripts/prove_reset_unseen.sh`` generates a copy of ``slice_in`` whose
+reset value of ``lists_ahead`` is a free input (any value, in every cycle)
+and proves with SymbiYosys and ABC's PDR, without a CPU limit, that no valid
+or credit output of the copy ever differs from the original's after a reset
+in the first cycle (7 s). The data outputs are not compared, since they come
+from the entries' registers behind clock gates, which the proof leaves out;
+read from the RTL, ``lists_ahead`` reaches only ``head_clear`` and through
+it ``hdr_q_valid``. With ``--selftest`` the same proof is run on the reset
+of ``lists_pending`` (``tests/cases/reset_unseen_lists_pending.txt``) and
+must find a counterexample, which it does. CI and ``make signoff`` run both.
+The proof covers survivor 2 (the same reset value, inverted) as well.
 
 How the mutant changes the netlist was not read: its combinational check
 differs (``comb``/``dsat`` finds a difference), so it is more than the
 constant alone, and only the sequential proof ends it. Read from the RTL,
 as for survivor 2, a header entry's count is loaded whenever a put is
 written into that entry, before the walk can see it, so no reset value of
-it reaches an output. No test is known that could tell the mutant apart, so
-a run in which sign-off does not end the proof fails the bar of 26, with
+it reaches an output. No test can tell a change of that reset value apart (the proof above),
+so a run in which sign-off does not end its own proof fails the bar of 26, with
 the four survivors already argued (1, 2, 8 and 20).

@@ -32,20 +32,16 @@ verdict() {
 }
 
 # FUNCTION
-# The slice's function checks run on two cores. Sign-off proves that mutant
-# 30 of the slice's default draw (the reset of u_slice_in.lists_ahead)
-# changes no output in a step that it limits to 14 s of CPU; its
-# configuration's patience does not raise that limit. Where the step ended,
-# it took 8.1 to 12.4 s (eight runs, 8.97 s in the one at -j 2); in two runs
-# at sign-off's default job count (one in CI, one beside a global route) it
-# went over, the mutant counted as a survivor, and the draw fell to 25 of 30,
-# under the bar of 26. Fewer jobs leave that step less load beside it, but
-# do not make it certain. See the run record *Mutant survivors*.
+# The slice's default draw of mutants can fail on sign-off's CPU limit for
+# one proof; signoff/pending lists it as a tool fault, and the project's own
+# proof (reset-unseen below) stands in. See the run record *Mutant survivors*.
 step slice-function verdict build/ci/slice-function.out \
-  signoff run signoff/mle_slice.toml -j 2 --only lock,design,bench,mutants,coverage --out build/ci/slice-function
+  signoff run signoff/mle_slice.toml --only lock,design,bench,mutants,coverage --out build/ci/slice-function
 step top-function verdict build/ci/top-function.out \
   signoff run signoff/mle_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top-function
 step xcheck scripts/xcheck.sh
+step reset-unseen scripts/prove_reset_unseen.sh
+step reset-unseen-selftest scripts/prove_reset_unseen.sh --selftest
 
 # FLOW
 step slice-flow make ci-flow

@@ -44,6 +44,8 @@ check scan_shift_selftest scripts/scan_shift.sh --selftest
 check floorplan_selftest env STAGE=6_final scripts/check_selftest.sh
 check flat_timing scripts/flat_timing.sh
 check xcheck scripts/xcheck.sh
+check reset_unseen scripts/prove_reset_unseen.sh
+check reset_unseen_selftest scripts/prove_reset_unseen.sh --selftest
 check power_sources scripts/check_sources.sh
 check slice_floorplan env DESIGN=mle_slice OUT_DIR=build/mle_slice STAGE=6_final openroad -exit scripts/check_floorplan.tcl
 check top_floorplan env DESIGN=mle_top OUT_DIR=build/mle_top STAGE=6_final openroad -exit scripts/check_floorplan.tcl

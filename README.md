@@ -96,7 +96,7 @@ involves them is an estimate with a 10% derate.
 The sign-off command `signoff` (installed on the machine, not part of this
 repository) is a tool the project needs. It judges every level against the
 limits in `signoff/*.limits.toml`. Besides it the flow needs Yosys, OpenROAD,
-OpenSTA, Verilator, Icarus Verilog and the ASAP7 kit at `$PDK_ROOT` and
+OpenSTA, Verilator, Icarus Verilog, SymbiYosys and the ASAP7 kit at `$PDK_ROOT` and
 `$FLOW_HOME/platforms/asap7`.
 
 The test command, which CI runs through `.ci/run`:
@@ -104,7 +104,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs, for each level, `signoff run --only lock,design,bench,mutants,coverage`,
-the early constraint check, the four-state check in Icarus, and the slice
+the early constraint check, the four-state check in Icarus, the proof
+`scripts/prove_reset_unseen.sh` with its self-test (needs SymbiYosys), and the slice
 flow through placement with its constraint, macro, supply, floorplan and scan
 checks.
 
@@ -266,11 +267,16 @@ ones:
   arguments, not proofs, and each survivor still needs a better test or a
   proof.
 - The slice's default draw reaches the bar of 26 only while sign-off proves
-  its mutant 30 equivalent, in a step that it limits to 14 s of CPU and
-  that took 8.1 to 12.4 s in eight runs. Twice the step went over (once in
-  CI), and the check failed with 25 of 30. CI runs the slice's function
-  checks on two cores to keep load off that step; that lowers the risk and
-  does not remove it (run record *Mutant survivors*).
+  its mutant 30 (the reset of `u_slice_in.lists_ahead`) equivalent, in a
+  step that `signoff` limits to 14 s of CPU whatever the configuration's
+  `patience`. The step took 8.1 to 12.4 s in nine runs and went over in
+  three (one of them CI's), which failed the check with 25 of 30. This
+  stands in `signoff/pending` as a fault of the tool, and the project's own
+  proof `scripts/prove_reset_unseen.sh` stands in for it (run in CI and by
+  `make signoff`): SymbiYosys with ABC's PDR shows that no reset value of
+  `lists_ahead` changes a valid or credit output of `slice_in`, and the
+  same proof fails on the reset of `lists_pending`. It covers survivor 2
+  (the same reset, inverted) too (run record *Mutant survivors*).
 - Four default arms of state cases and one ring-node branch at the top are
   not covered and have no exclusion, since an exclusion by line text would
   also hide covered lines.
