@@ -19,7 +19,13 @@ set route_adjustment 0.25
 # die from 1,187,221 to 683,478 and the overflow from 7,704 to 3,240 (all but
 # 10 of it on M6 at the slices' pin edges).
 set route_layer_adjustments {M2 0.6 M3 0.45 M7 0.0}
-set route_congestion_iterations 20
+# The router's extra iterations to remove overflow stop after the 12th. On
+# the thirteenth build's clock-tree database the 13th iteration ran for over
+# an hour twice without ending (the first 12 took 45 minutes in all), so
+# this is a time limit of the pass, like the detailed route's below. The
+# overflow left (2,626 there, mostly on M3, M5 and M6 at the hub, x 0 to
+# 200 um, y 200 to 500 um) goes to the detailed router.
+set route_congestion_iterations 12
 
 # Long nets went onto M2 and M3 (46 and 36 ohm/um against 12 to 20 above),
 # and the worst paths lost up to 273 ps a stage there. Resistance-aware layer
