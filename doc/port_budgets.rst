@@ -32,7 +32,9 @@ slice's ``rst_n`` pin met setup with 353.6 ps (``u_slice1``) to 576.5 ps
 With 471 ps inside, the slice's thirteenth build missed setup by 113.8 ps
 after its global route on ``rst_n`` into the enable of
 ``u_ring.u_mem_data_icg``. The 205 ps moved inside comes out of that slack
-at the top, which the top's next build checks against the new views.
+at the top. On the thirteenth build's top (final database, extracted
+parasitics, SS, the thirteenth slice's views) every slice's ``rst_n`` pin
+met setup with 12.7 ps (``u_slice7``) to 310.0 ps (``u_slice3``) of slack.
 
 The ring ports run on the 5 ns ring clock and get 3,000 ps outside. Scan
 ports get half of the core period outside in the functional mode, where only

@@ -792,15 +792,25 @@ route. A blank cell is a figure that the run did not reach.
      - 0
      - 50 VT swaps
      - *Thirteenth build of the slice*
-   * - thirteenth build, top on the thirteenth slice's views (make, eight threads)
+   * - thirteenth build, top on the thirteenth slice's views (make, eight threads): a first global route stopped unfinished after 113 min in its overflow iterations
      - top
-     - global route, stopped unfinished after 113 min in its overflow iterations
+     - clock tree
      - -2.4 at the tree (placement +29.1)
      -
      - +9.7 at the tree (12,905 hold buffers)
      -
      -
      - 30,937 cells at synthesis
+     - *Thirteenth build of the slice*
+   * - thirteenth build, top: global route capped at 12 overflow iterations (``0337023``; its 13th ran over an hour twice), detailed route stopped after its first iteration, final stage
+     - top
+     - final database and GDS
+     - -454.8 at the final stage (global route -479.3)
+     - -116,089.3 at the final stage (global route -180,094.3)
+     - -56.8 at the final stage (global route -62.3)
+     - 2,626
+     - 28,136 after the first iteration
+     - 3,905 slew or capacitance violators
      - *Thirteenth build of the slice*
    * - probe: the twelfth build's top, detailed route without the iteration cap (eight threads)
      - top

@@ -119,19 +119,86 @@ The survivors are the five that *Mutant survivors* argues; none is new.
 Top
 ---
 
-The slice's views changed (``rst_n``'s arcs among them), so the top must
-be built again on them; the twelfth build's top was built on the twelfth
+The slice's views changed (``rst_n``'s arcs among them), so the top was
+built again on them; the twelfth build's top was built on the twelfth
 slice's first-pass views. ``make top`` was started on the new views after
 the slice's final stage (flow ``8d209ac``). Synthesis with ``-nofsm`` gave
 30,937 cells (twelfth build 30,945). Placement met setup (+29.1 ps), and
 the clock tree left -2.4 ps setup and +9.7 ps hold after 12,905 hold
-buffers (twelfth build +8.2 ps and +11.0 ps). Its global route (eight
-threads, started at 07:14) went into the router's extra iterations to
-remove overflow, reached the 13th of 20 by 08:03 and wrote nothing more in
-the following hour, while the detailed-route probe below ran beside it at
-lower priority; it was stopped at 09:07 to land, with no database written.
-The twelfth build's global route, on the earlier views, had no overflow.
-The top's next make starts again at its global route.
+buffers (twelfth build +8.2 ps and +11.0 ps).
+
+The global route (eight threads, 20 extra iterations at most to remove
+overflow) reached its 13th extra iteration and ran in it for over an hour
+without ending, twice on the same clock-tree database: first from 08:03 to
+09:07, beside the detailed-route probe below, and again from 10:26 to
+11:29, alone but for the sign-off runs of the slice, when it was stopped.
+The first twelve iterations took 45 minutes. A copy of the stage with the
+iterations capped at 12 (a scratch folder, the same scripts and database,
+eight threads) ended in 45 minutes, and its database was handed to make,
+after the cap was committed (``0337023``), so that make started the top
+again at its detailed route::
+
+    global route                twelfth build      thirteenth build (12 iterations)
+    overflow                    0                  2,626 (M3 1,016, M5 763, M6 846)
+    setup WNS (SS)              -142.5 ps          -479.3 ps
+    setup TNS                   -5,533.1 ps        -180,094.3 ps
+    hold WNS                    -12.6 ps           -62.3 ps
+    slew/cap violators          1,604              4,055 (3,993 slew, 62 capacitance)
+    wire length                 2,524,640 um       2,777,503 um
+
+Of the 1,780 regions in its congestion report, 1,622 lie at x 0 to 200 um,
+y 200 to 500 um, where the hub and the near station sit, 875 of them at
+x 0 to 100 um, y 300 to 400 um. Why this placement crowds that area more
+than the twelfth build's did was not traced. The worst setup path at the
+global route runs from ``u_far_station.rst_n_reg`` through an INVx1 that
+drives 28.5 fF at a 464 ps slew to ``ev_south_credit[5]_reg``; the top has
+no repair after its global route (see *Eleventh build of both levels*).
+
+The detailed route (twelve threads, first iteration only, as the top's
+settings have it) took 93 minutes (25.8 GB peak) and left 28,136
+violations (twelfth build 25,054)::
+
+    Viol/Layer     M2     M3     M4     M5     M6     M7
+    Short          286    285    959    775    2,257  1,033
+    Metal Spacing  188    672    688    465    716    619
+    eolKeepOut     2,337  221    1,246  686    407    732
+    Recheck        2,609  2,263  1,658  1,210  1,010  367
+
+The final stage, with parasitics extracted at SS and FF (``7_final.log``,
+``6_final_paths.rpt``, ``6_final_hold.rpt``, ``6_final_electrical.rpt``)::
+
+    final stage                  twelfth build      thirteenth build
+    setup WNS (SS)               -123.3 ps          -454.8 ps
+    setup TNS                    -7,836.8 ps        -116,089.3 ps
+    hold WNS                     -25.5 ps           -56.8 ps
+    slew/cap violators           1,836              3,905 (3,851 slew, 54 capacitance)
+    setup skew (clk, ring_clk)   501.4, 532.5 ps    560.3, 797.4 ps
+
+The worst setup paths run from ``far_res_valid_reg`` to the near station's
+result outputs (``near_res_data[97]_reg`` -454.8 ps, ``[49]`` -447.5 ps),
+then ``u_far_station.rst_n_reg`` to ``ev_south_credit[5]_reg`` (-326.0 ps).
+The worst hold is inside the far station's command merge
+(``entry[298]_reg`` to ``entry[368]_reg``, -56.8 ps), then ``u_slice1``'s
+command outputs into the near station's merge (-54.7 ps). The worst slews
+are on the scan enable's buffer tree (``scan_en_buffer_187/A``, 1,165.7 ps
+against 320 ps).
+
+The slices' ``rst_n`` inputs, read on the final database with the final
+stage's SPEF in a session with SS alone (script not committed), against
+the thirteenth slice's SS view, whose ``rst_n`` arcs carry the 205 ps moved
+inside (``fbaf2c8``)::
+
+    slice    setup slack (ps)   hold slack (ps)
+    0        297.9              231.7
+    1        242.1              318.3
+    2        279.3              284.7
+    3        310.0              239.2
+    4        76.4               421.3
+    5        177.6              360.7
+    6        212.4              309.6
+    7        12.7               487.3
+
+All eight meet, ``u_slice7`` by 12.7 ps. The hold figures are at SS only.
 
 Detailed-route probe on the twelfth build's top
 -----------------------------------------------

@@ -11,14 +11,13 @@ is eight hardened slices (`mle_slice`, five SRAMs each) around a top level
 
 ![mle_slice, routed](runs/mle_slice_final.png)
 
-![mle_top, tenth build, final database (detailed route after its first iteration)](runs/mle_top_final.png)
+![mle_top, thirteenth build, final database (detailed route after its first iteration)](runs/mle_top_final.png)
 
 **Status: first full pass, not signed off.** The RTL is frozen at commit
 `3e47935`; the two changes since, each with its reason, are listed under
 *RTL freeze* in the specification. The second (`d2707e0`) keeps puts and
 counter events from overtaking appends accepted long before them. The
-slice's thirteenth build and the top's twelfth build lay the design out
-on it.
+thirteenth build lays both levels out on it.
 
 The slice's latest layout is its thirteenth build (run record *Thirteenth
 build of the slice*), made by `make` on the RTL of `d2707e0` with no ECO
@@ -39,26 +38,26 @@ comparison, equivalence, gate-level simulation, LVS, routing and DRC (42
 of 210 windows drawn) passed. The slice is signed off on this RTL; the top
 is not.
 
-The twelfth build's top was placed (+2.1 ps) and its clock tree built
-(+8.2 ps setup, +11.0 ps hold after 13,113 hold buffers) on the first
-pass of the twelfth slice's views, which the twelfth slice's own fixes
-wrote again while the top's global route ran; the top has not been laid
-out to the end on the thirteenth slice's views (a make of the top on them placed it at +29.1 ps and built its clock
-tree at -2.4 ps setup and +9.7 ps hold, and its global route had not ended
-after 113 minutes, in the router's overflow iterations, when it was
-stopped). Its global route had no
-overflow for the first time (setup -142.5 ps, hold -12.6 ps, 2,524,640 um
-of wire), with its worst paths from the far station into `u_slice5`. Its
-detailed route, stopped after its first iteration by the top's settings
-(`detail_route_end_iteration`), left 25,054 violations after 91 minutes
-at twelve threads (eleventh build 24,944), shorts 2,161 on M6 among them.
-Its final stage, with extracted parasitics, gives setup -123.3 ps (TNS
--7,836.8 ps, worst paths from the far station into `u_slice5`), hold -25.5
-ps and 1,836 slew or capacitance violators (eleventh build -658.6 ps,
--119.6 ps and 4,058). No sign-off check has run on the top. A probe of the detailed route without
-its iteration cap, on the twelfth build's global route at eight threads,
-had 5,719 violations at 80% of its second iteration after about 5 h 15 min
-in all (run record *Thirteenth build of the slice*); it was stopped
+The top's thirteenth build was made by `make` on the thirteenth slice's
+views (run record *Thirteenth build of the slice*). Placement met setup
+(+29.1 ps), and the clock tree left -2.4 ps setup and +9.7 ps hold after
+12,905 hold buffers. Its global route ran for over an hour in the router's
+13th extra iteration to remove overflow, twice, without ending, so the
+top's global route now stops after 12 such iterations (`0337023`), as its
+detailed route stops after its first iteration
+(`detail_route_end_iteration`): both are time limits of the pass. The
+global route then left 2,626 overflow (M3, M5 and M6, at the hub and the
+near station) and setup -479.3 ps; the twelfth build's, on the twelfth
+slice's first-pass views, had none. The detailed route left 28,136
+violations after 93 minutes at twelve threads (twelfth build 25,054). The
+final stage, with extracted parasitics, gives setup -454.8 ps (TNS
+-116,089.3 ps, worst from `far_res_valid_reg` to the near station's result
+outputs), hold -56.8 ps and 3,905 slew or capacitance violators (twelfth
+build -123.3 ps, -25.5 ps and 1,836). Every slice's `rst_n` pin meets setup
+on the new views, by 12.7 ps (`u_slice7`) to 310.0 ps. The top is not
+signed off. A probe of the detailed route without its iteration cap, on
+the twelfth build's global route at eight threads, had 5,719 violations at
+80% of its second iteration after about 5 h 15 min in all; it was stopped
 unfinished.
 
 Earlier builds' figures are in their run records and in the table *Runs*
@@ -66,13 +65,12 @@ Earlier builds' figures are in their run records and in the table *Runs*
 
 ## Targets and measured results
 
-Figures are from the slice's thirteenth build (run record *Thirteenth
-build of the slice*) and the top's twelfth build (run record *Twelfth
-build of both levels*) unless another run is named.
+Figures are from the thirteenth build of both levels (run record
+*Thirteenth build of the slice*) unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.2 ps setup, +9.5 ps hold at sign-off (twelfth build +4.3 ps and +9.2 ps, eleventh build on the frozen RTL +13.8 ps and +10.2 ps); top, twelfth build: -142.5 ps setup and -12.6 ps hold at global route (detailed route stopped after its first iteration with 25,054 violations); routed and extracted, final stage: -123.3 ps setup, -25.5 ps hold; earlier top builds, routed (first detailed-route iteration only) and extracted: -569.6 ps setup, -128.3 ps hold in the tenth build (ninth -601.8 ps and -110.2 ps, eighth -584.6 ps and -179.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.2 ps setup, +9.5 ps hold at sign-off (twelfth build +4.3 ps and +9.2 ps, eleventh build on the frozen RTL +13.8 ps and +10.2 ps); top, thirteenth build: -479.3 ps setup and -62.3 ps hold at global route (overflow 2,626; detailed route stopped after its first iteration with 28,136 violations); routed and extracted, final stage: -454.8 ps setup, -56.8 ps hold (twelfth build -123.3 ps and -25.5 ps, tenth -569.6 ps and -128.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench on `d2707e0`) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -80,7 +78,7 @@ build of both levels*) unless another run is named.
 | event to fired command | at most 13 cycles | 12 | bench `test=latency` |
 | coverage | 90% of lines and branches | slice 98.90% and 98.88%, top 99.20% and 98.98% | `signoff --only coverage` on `d2707e0` |
 | slice cells | about 24,000 (limit 48,000) | 28,265 logic cells (31,574 cells) at `NUM_CTX` 16 | `signoff` size check on the slice |
-| top cells | about 15,000 (limits file: 30,000) | 30,945 cells at synthesis, with the reset tree kept apart (`7b435f0`), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | yosys report; `signoff` size check on the top (third build's probe) |
+| top cells | about 15,000 (limits file: 30,000) | 30,937 cells at synthesis, with the reset tree kept apart (`7b435f0`), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | yosys report; `signoff` size check on the top (third build's probe) |
 | slice starting utilization | 53% | 52.8% at the floorplan (core 133.92 by 140.40 um) | `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% of cells | slice 8.1% after its ECO, top 4.4% after placement (twelfth build) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
@@ -157,12 +155,13 @@ for them.
 Every check that fails stands in `signoff/pending` with its figure. The main
 ones:
 
-- The top is not signed off. Its tenth build reached a final database and
-  GDS with the detailed route stopped after its first iteration (24,416
-  violations, shorts among them), setup -569.6 ps, hold -128.3 ps and 4,004
-  slew or capacitance violators. No whole sign-off run has ended on the
-  top; the eighth build's was stopped after 2 h 16 min, since its DRC alone
-  would have taken about 13 hours at four jobs.
+- The top is not signed off. Its thirteenth build reached a final database
+  and GDS with the global route stopped after 12 overflow iterations (2,626
+  overflow left) and the detailed route after its first iteration (28,136
+  violations, shorts among them): setup -454.8 ps, hold -56.8 ps and 3,905
+  slew or capacitance violators in the final stage. No whole sign-off run
+  has ended on the top; the eighth build's was stopped after 2 h 16 min,
+  since its DRC alone would have taken about 13 hours at four jobs.
 - The top's global route does not repeat across machines at eight threads:
   from clock-tree databases with the same figures the eighth to eleventh
   builds' overflow was 917, 1,252, 1,033 and 1,089. On one machine two runs
@@ -171,9 +170,15 @@ ones:
   build's global route, on the new RTL and the slightly larger slice, had
   no overflow at all (setup -142.5 ps, hold -12.6 ps, against -747.9 ps and
   -81.6 ps in the eleventh); which input made that difference has not been
-  traced.
-- Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`),
-  and no reset path is among the worst any more. Three are still merged:
+  traced. The thirteenth build's, on the thirteenth slice's views, did not
+  end its 13th overflow iteration in over an hour (twice, on one machine),
+  and capped at 12 it left 2,626 overflow, most of it at x 0 to 200 um,
+  y 200 to 500 um.
+- Synthesis now keeps the reset tree's registers apart (`synth_keep_cells`).
+  In the thirteenth build a reset path is among the worst again:
+  `u_far_station.rst_n_reg` to `ev_south_credit[5]_reg`, -326.0 ps in the
+  final stage, through an INVx1 that drives 23.3 fF at a 381 ps slew. Three
+  are still merged:
   the two stations' registers (`u_far_station.rst_n_reg`) and the west
   leg's eighth slice bits. The RTL and equivalence comparisons passed on
   this netlist in the eighth build's unfinished sign-off run (6 of 6 each).
@@ -246,11 +251,12 @@ ones:
   inside the slice); *Slice port budgets* has the measured use on the routed
   probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
-- The slice's `rst_n` budget (500 ps outside) rests on the twelfth build's
-  top at its clock-tree stage, where every slice's `rst_n` pin had at least
-  353.6 ps of slack on the twelfth slice's views. The top has not yet been
-  timed on the thirteenth slice's views, whose `rst_n` arcs may take up to
-  205 ps more.
+- The slice's `rst_n` budget (500 ps outside) was checked on the top's
+  thirteenth build only at SS, in the final database with the final
+  stage's parasitics: every slice's `rst_n` pin met setup by 12.7 ps
+  (`u_slice7`) to 310.0 ps, and hold at SS by 231.7 ps or more. The
+  margin at `u_slice7` is small, and sign-off's own timing of the top has
+  not read it.
 - The slice's ECO and final stage load SS and FF in one session, so the
   register that their port delays count from (nearest the mean clock
   arrival at both corners) is not sign-off's (nearest at each corner
