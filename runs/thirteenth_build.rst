@@ -200,6 +200,11 @@ inside (``fbaf2c8``)::
 
 All eight meet, ``u_slice7`` by 12.7 ps. The hold figures are at SS only.
 
+The floorplan check on the final database (``STAGE=6_final
+scripts/check_floorplan.tcl``) passed: channels 11.66 and 10.80 um, legs
+1,044.58 and 574.56 um (ratio 1.82), SLVT 3.8% (2,349 of 61,981 cells),
+five scan chains with 12,032 scan flip-flops.
+
 Detailed-route probe on the twelfth build's top
 -----------------------------------------------
 

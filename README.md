@@ -80,7 +80,7 @@ Figures are from the thirteenth build of both levels (run record
 | slice cells | about 24,000 (limit 48,000) | 28,265 logic cells (31,574 cells) at `NUM_CTX` 16 | `signoff` size check on the slice |
 | top cells | about 15,000 (limits file: 30,000) | 30,937 cells at synthesis, with the reset tree kept apart (`7b435f0`), above the 30,000; the size check (at most 1.5 times that figure) passes on the probe's 30,298 | yosys report; `signoff` size check on the top (third build's probe) |
 | slice starting utilization | 53% | 52.8% at the floorplan (core 133.92 by 140.40 um) | `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | slice 8.1% after its ECO, top 4.4% after placement (twelfth build) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | slice 8.1% after its ECO, top 3.8% in its final database (2,349 of 61,981 cells) | `scripts/check_floorplan.tcl` |
 | channels between slices | at most 12 um | 11.66 um (south leg), 10.80 um (west leg) | `scripts/check_floorplan.tcl` |
 | leg lengths | south about twice the west | 1,044.6 um and 574.6 um (1.82), with the 108.0 um spine | `scripts/check_floorplan.tcl` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.26% (1.82 mV, VSS); top VDD 3.013% and VSS 4.822% (over its 2.5%) on the sixth build's final database, the grid of the seventh build | `signoff` ir (`--only ir`, run record *Seventh build of both levels*) |
