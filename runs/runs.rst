@@ -812,6 +812,16 @@ route. A blank cell is a figure that the run did not reach.
      - 28,136 after the first iteration
      - 3,905 slew or capacitance violators
      - *Thirteenth build of the slice*
+   * - thirteenth build, top: ``signoff --only slack,electrical,clocks`` on its final database (``-j 4``, 78 min)
+     - top
+     - sign-off timing checks, all three open
+     - -454.8 at SS, -14.2 at TT
+     - -116 ns at SS (1,654 endpoints)
+     - -56.8 at FF, -54.7 at SS
+     -
+     -
+     - slew on 3,851 pins at SS; clk port skew 105.9 ps at SS
+     - *Thirteenth build of the slice*
    * - probe: the twelfth build's top, detailed route without the iteration cap (eight threads)
      - top
      - detailed route, stopped in its second iteration

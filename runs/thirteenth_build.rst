@@ -200,6 +200,29 @@ inside (``fbaf2c8``)::
 
 All eight meet, ``u_slice7`` by 12.7 ps. The hold figures are at SS only.
 
+Sign-off's own timing checks ran on the final database
+(``signoff run signoff/mle_top.toml -j 4 --only slack,electrical,clocks``,
+49 minutes to the first two, 78 minutes in all; all three open)::
+
+    slack        setup SS -454.8 ps (1,654 of 29,136 endpoints, 116 ns in all),
+                 TT -14.2 ps (3 endpoints), FF met;
+                 hold SS -54.7 ps (394 endpoints), TT -52.3 ps (497), FF -56.8 ps (785),
+                 the same in the shift mode
+    electrical   slew over 320 ps on 3,851 pins at SS, 2,246 at TT, 1,804 at FF
+                 (worst scan_en_buffer_187/A, 1.166 ns at SS);
+                 capacitance on 54 pins at each corner (worst _32560_/Y, 37.65 fF
+                 against 23.04 fF)
+
+The worst setup path is the final stage's (``far_res_valid_reg`` to
+``near_res_data[97]_reg``); the worst hold at SS is ``u_slice1``'s
+``cmd_data[103]`` into the near station's command merge, and at TT and FF
+the far station's scan hop ``entry[298]_reg`` to ``entry[368]_reg``.
+The clocks check failed on port skew of ``clk`` (105.9 ps at SS against
+58.8 ps, 535 of 1,310 port registers over, earliest
+``u_hub_ev.spare_data[7]_reg``; 80.2 ps at TT, 66.4 ps at FF) and on clock
+slew at TT (159.1 ps against 60 ps at ``slice_ring_rst_n[4]_reg/CLK``, 51
+of 12,032 pins), in both modes.
+
 The floorplan check on the final database (``STAGE=6_final
 scripts/check_floorplan.tcl``) passed: channels 11.66 and 10.80 um, legs
 1,044.58 and 574.56 um (ratio 1.82), SLVT 3.8% (2,349 of 61,981 cells),

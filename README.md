@@ -54,8 +54,13 @@ final stage, with extracted parasitics, gives setup -454.8 ps (TNS
 -116,089.3 ps, worst from `far_res_valid_reg` to the near station's result
 outputs), hold -56.8 ps and 3,905 slew or capacitance violators (twelfth
 build -123.3 ps, -25.5 ps and 1,836). Every slice's `rst_n` pin meets setup
-on the new views, by 12.7 ps (`u_slice7`) to 310.0 ps. The top is not
-signed off. A probe of the detailed route without its iteration cap, on
+on the new views, by 12.7 ps (`u_slice7`) to 310.0 ps. Sign-off's own
+slack, electrical and clocks checks on the final database (`--only`)
+fail: setup -454.8 ps at SS and -14.2 ps at TT, hold -54.7 to -56.8 ps at
+every corner, slew on 3,851 pins and capacitance on 54 at SS, port skew on
+`clk` of 105.9 ps at SS (against 58.8 ps) and clock slew of 159.1 ps at TT
+(against 60 ps). The top is not signed
+off. A probe of the detailed route without its iteration cap, on
 the twelfth build's global route at eight threads, had 5,719 violations at
 80% of its second iteration after about 5 h 15 min in all; it was stopped
 unfinished.
@@ -70,7 +75,7 @@ Figures are from the thirteenth build of both levels (run record
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.2 ps setup, +9.5 ps hold at sign-off (twelfth build +4.3 ps and +9.2 ps, eleventh build on the frozen RTL +13.8 ps and +10.2 ps); top, thirteenth build: -479.3 ps setup and -62.3 ps hold at global route (overflow 2,626; detailed route stopped after its first iteration with 28,136 violations); routed and extracted, final stage: -454.8 ps setup, -56.8 ps hold (twelfth build -123.3 ps and -25.5 ps, tenth -569.6 ps and -128.3 ps); sign-off's own slack check: see *Tenth build of both levels* | `signoff` slack on the slice; the top's final-stage report |
+| core clock, SS 0.63 V 100 C | 1.176 ns, setup uncertainty 35 ps, hold 10 ps | slice routed, extracted, after its ECO: +4.2 ps setup, +9.5 ps hold at sign-off (twelfth build +4.3 ps and +9.2 ps, eleventh build on the frozen RTL +13.8 ps and +10.2 ps); top, thirteenth build: -479.3 ps setup and -62.3 ps hold at global route (overflow 2,626; detailed route stopped after its first iteration with 28,136 violations); routed and extracted, final stage: -454.8 ps setup, -56.8 ps hold (twelfth build -123.3 ps and -25.5 ps, tenth -569.6 ps and -128.3 ps); sign-off's own slack check on the top's final database: setup SS -454.8 ps, TT -14.2 ps, hold SS -54.7 ps, TT -52.3 ps, FF -56.8 ps | `signoff` slack on the slice; the top's final-stage report and `signoff --only slack` |
 | ring clock | 5.0 ns, asynchronous | slice met with extracted parasitics; top not read on its own | `signoff` slack on the slice |
 | puts sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` (`signoff` bench on `d2707e0`) |
 | counter events sustained | 1,000 per 1,000 cycles | 1,000 | bench `test=workload` |
@@ -159,8 +164,10 @@ ones:
   and GDS with the global route stopped after 12 overflow iterations (2,626
   overflow left) and the detailed route after its first iteration (28,136
   violations, shorts among them): setup -454.8 ps, hold -56.8 ps and 3,905
-  slew or capacitance violators in the final stage. No whole sign-off run
-  has ended on the top; the eighth build's was stopped after 2 h 16 min,
+  slew or capacitance violators in the final stage; sign-off's slack and
+  electrical checks alone fail on it with the same figures, and its clocks
+  check on port skew (105.9 ps at SS) and clock slew (159.1 ps at TT). No whole
+  sign-off run has ended on the top; the eighth build's was stopped after 2 h 16 min,
   since its DRC alone would have taken about 13 hours at four jobs.
 - The top's global route does not repeat across machines at eight threads:
   from clock-tree databases with the same figures the eighth to eleventh
