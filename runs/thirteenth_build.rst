@@ -199,6 +199,9 @@ inside (``fbaf2c8``)::
     7        12.7               487.3
 
 All eight meet, ``u_slice7`` by 12.7 ps. The hold figures are at SS only.
+Sign-off's timing of the same database at SS (below) gives the same
+figures; ``u_slice7``'s ``rst_n`` comes from ``slice_rst_n[6]_reg``, one of
+the three merged reset bits.
 
 Sign-off's own timing checks ran on the final database
 (``signoff run signoff/mle_top.toml -j 4 --only slack,electrical,clocks``,

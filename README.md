@@ -258,12 +258,11 @@ ones:
   inside the slice); *Slice port budgets* has the measured use on the routed
   probe.
 - Sign-off's DRC drew 42 of the slice's 210 windows; the rest were not run.
-- The slice's `rst_n` budget (500 ps outside) was checked on the top's
-  thirteenth build only at SS, in the final database with the final
-  stage's parasitics: every slice's `rst_n` pin met setup by 12.7 ps
-  (`u_slice7`) to 310.0 ps, and hold at SS by 231.7 ps or more. The
-  margin at `u_slice7` is small, and sign-off's own timing of the top has
-  not read it.
+- The slice's `rst_n` budget (500 ps outside) holds on the top's thirteenth
+  build: in sign-off's timing of its final database at SS every slice's
+  `rst_n` pin met setup by 12.7 ps (`u_slice7`, driven by the merged
+  register `slice_rst_n[6]_reg`) to 310.0 ps, and hold by 231.7 ps or more.
+  The margin at `u_slice7` is small.
 - The slice's ECO and final stage load SS and FF in one session, so the
   register that their port delays count from (nearest the mean clock
   arrival at both corners) is not sign-off's (nearest at each corner
